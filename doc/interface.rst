@@ -1,0 +1,462 @@
+Malachite-DPB interface
+=======================
+
+This page specifies what you see at the ports and registers of ``dpb``. It is
+complete enough to verify the block from, and the reference model in
+``model/`` follows it. Sizes and timing budgets are derived in the plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``pclk``
+     - in
+     - Pixel clock, 1.0 GHz. Every north-edge port is sampled on its rising edge.
+   * - ``mclk``
+     - in
+     - Memory clock, 800 MHz. Every ``axi_`` port is sampled on its rising edge.
+   * - ``apb_clk``
+     - in
+     - Control clock, 200 MHz, for the ``apb_`` ports.
+   * - ``scan_clk``
+     - in
+     - Test clock, 100 MHz. Used only when ``test_mode`` is 1.
+   * - ``pclk_rst_n``, ``mclk_rst_n``, ``apb_rst_n``
+     - in
+     - Resets of the three domains, active low. Each can be asserted at any
+       time, asynchronously, and is released inside the block on its own
+       clock after two edges.
+   * - ``test_mode``, ``scan_en``
+     - in
+     - Test controls. Both are 0 in functional operation. See the OCC
+       programming note.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - Scan chain heads and tails. ``scan_out`` is 0 in functional operation.
+
+The four clocks are asynchronous to each other. There is no ordering
+between domains beyond what is stated on this page.
+
+Picture storage in DRAM
+-----------------------
+
+Each slot describes one frame of two planes: luma, and chroma with Cb and Cr
+interleaved (Cb at even sample positions, Cr at odd ones). A chroma row has
+the same number of samples as a luma row, and the chroma plane has half the
+luma rows at 4:2:0 and all of them at 4:2:2. A sample takes one byte at 8 bits
+and a 16-bit little-endian container at 10 bits, with the value in bits 9:0
+and zero above.
+
+A plane is stored as line blocks of 256 contiguous bytes. A line block is 16
+samples wide in every plane and format, and 16 rows tall at 8 bits or 8 rows
+tall at 10 bits. It holds four tiles of 64 bytes, and each tile holds four
+rows of 16 bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Tile ``t`` (bytes ``64t`` to ``64t+63``)
+     - Byte of sample column ``c``, row ``r`` within the line block
+   * - 8 bits
+     - rows ``4t`` to ``4t+3``, all 16 columns
+     - ``16r + c``
+   * - 10 bits
+     - rows ``4(t/2)`` to ``4(t/2)+3``, columns ``8(t mod 2)`` to ``8(t mod 2)+7``
+     - ``64(2(r/4) + c/8) + 16(r mod 4) + 2(c mod 8)``
+
+Line block column ``lc`` covers sample columns ``16 lc`` to ``16 lc + 15``,
+which is macroblock column ``lc`` in both planes. Line block row ``lr``
+covers rows ``16 lr`` to ``16 lr + 15`` at 8 bits and ``8 lr`` to ``8 lr + 7``
+at 10 bits. The byte address of line block (``lr``, ``lc``) of a plane whose
+base register is ``B`` is
+
+``A = (B + lr * PITCH) * 16384 + lc * 256``
+
+with address bits 13:10 then XORed with ``{lr[1:0], lc[1:0]}``. Horizontally
+and vertically adjacent line blocks therefore fall in different DRAM banks,
+and the map stays one to one because a line-block row never crosses a
+16 KB boundary inside another. Write-back and cache fills use this one map, so
+the 4:2:0 chroma rows of two macroblock rows that share a line block at 8 bits
+go to the same line block. ``PITCH * 64`` must be at least ``WIDTH_MBS``.
+
+Reference request and response (north, ``pclk``)
+------------------------------------------------
+
+A reference request asks for a block of up to 16 samples by 32 rows of one
+plane of one slot. Requests are accepted when ``ref_req_valid`` and
+``ref_req_ready`` are both high at a rising edge. The payload must stay
+stable while valid is high and ready is low.
+
+.. list-table:: ``ref_req_data[63:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - slot
+     - Slot of the reference frame.
+   * - 4
+     - plane
+     - 0 luma, 1 chroma (interleaved Cb and Cr).
+   * - 19:5
+     - x
+     - Sample column of the block's left edge, two's complement. It may lie
+       outside the picture.
+   * - 34:20
+     - y
+     - Row of the block's top edge, two's complement. It may lie outside the
+       picture.
+   * - 38:35
+     - width_m1
+     - Width in samples, minus one (1 to 16).
+   * - 43:39
+     - height_m1
+     - Height in rows, minus one (1 to 32).
+   * - 51:44
+     - id
+     - Returned with every beat of the response.
+   * - 63:52
+     - reserved
+     - Ignored.
+
+Each request gets ``height_m1 + 1`` response beats, one row each, from top to
+bottom, with ``ref_rsp_last`` on the final one. Responses leave in the order
+of their requests and each beat is held until ``ref_rsp_ready`` is high.
+
+.. list-table:: Response ports
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``ref_rsp_valid``, ``ref_rsp_ready``
+     - Handshake of one beat.
+   * - ``ref_rsp_data[255:0]``
+     - Sixteen 16-bit lanes. Lane ``i`` of row ``j`` holds the sample at
+       column ``x + i`` and row ``y + j`` for ``i <= width_m1``, and zero for
+       the other lanes. 8-bit samples are zero-extended.
+   * - ``ref_rsp_last``
+     - High on the last row of a request.
+   * - ``ref_rsp_id[7:0]``
+     - The request's id.
+
+A sample position outside the plane is replaced by the nearest sample of the
+same component at the picture border. Rows are clamped to 0 and ``H - 1``,
+where ``H`` is the plane's height in rows. Luma columns are clamped to 0 and
+``W - 1``, where ``W = 16 * WIDTH_MBS``. In chroma, a column left of the
+picture takes column 0 if it is even (Cb) and column 1 if it is odd (Cr), and
+a column right of it takes ``W - 2`` or ``W - 1`` likewise.
+
+A request returns the frame that its slot held when the request was accepted:
+the slot table entry as updated by every slot write that reached ``pclk``
+before that edge, and every macroblock written into the slot whose last beat
+was accepted on ``rec_`` before it. A slot write or a new picture in a slot
+never stalls or drops a request that was already accepted.
+
+The block caches reference data. A request whose lines are all cached, and
+that finds no older response pending, shows its first beat at most 8
+``pclk`` cycles after it was accepted: accepted at edge ``n``, ``ref_rsp_valid``
+is high after edge ``n + 8`` at the latest. The bench reports the worst such
+figure as ``hit_cycles``. A request that waits behind older responses, or
+needs a fill from DRAM, has no latency bound beyond forward progress.
+
+Reconstructed macroblocks (north, ``pclk``)
+-------------------------------------------
+
+Each macroblock arrives as a fixed sequence of beats: its pixel rows, then
+two intra rows. The format comes from the destination slot's ``FORMAT``
+register as it is when the macroblock's first beat is accepted, and stays
+fixed for the whole macroblock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``rec_valid``, ``rec_ready``
+     - Handshake of one beat.
+   * - ``rec_data[255:0]``
+     - Sixteen 16-bit lanes. Bits 7:0 (8 bits) or 9:0 (10 bits) of each lane
+       are stored and the rest is ignored.
+   * - ``rec_slot[3:0]``
+     - Destination slot. Must be equal on every beat of a macroblock.
+   * - ``rec_mb_x[7:0]``, ``rec_mb_y[7:0]``
+     - Macroblock column and row. Must be equal on every beat of a
+       macroblock.
+   * - ``rec_kind``
+     - 0 on pixel beats, 1 on the two intra beats.
+   * - ``rec_last``
+     - High on the last beat of the macroblock (the second intra beat).
+
+.. list-table:: Beat order
+   :header-rows: 1
+
+   * - Beats
+     - 4:2:0
+     - 4:2:2
+   * - Luma rows 0 to 15
+     - 0 to 15
+     - 0 to 15
+   * - Chroma rows (16 interleaved samples)
+     - 16 to 23 (8 rows)
+     - 16 to 31 (16 rows)
+   * - Intra row, luma bottom row before deblocking
+     - 24
+     - 32
+   * - Intra row, chroma bottom row before deblocking
+     - 25
+     - 33
+
+The pixel beats are written to the slot's frame in DRAM as whole tiles. A
+macroblock written into a slot that holds cached lines makes those lines
+invalid: the first macroblock accepted for a slot other than the previous
+macroblock's slot invalidates every cached line of its slot, and a reference
+request for a slot in which macroblocks are being written returns unspecified
+data for the lines being written. The two intra beats update the intra
+neighbor store at column ``rec_mb_x``.
+
+A write that has been accepted is never overtaken by a later reference fill
+of the same line block: a fill requested after a macroblock's last beat was
+accepted reads the new data.
+
+Intra neighbor read (north, ``pclk``)
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``ngb_req_valid``, ``ngb_req_ready``, ``ngb_req_column[7:0]``
+     - Read request for one macroblock column.
+   * - ``ngb_rsp_valid``, ``ngb_rsp_ready``, ``ngb_rsp_data[319:0]``
+     - One response beat per request, in request order. Bits 159:0 hold the
+       16 luma samples of the intra row (sample ``i`` in bits ``10i + 9`` to
+       ``10i``), bits 319:160 the 16 interleaved chroma samples in the same
+       way. 8-bit samples are zero-extended to 10 bits.
+
+A read returns the intra row of the last macroblock of that column whose
+``rec_last`` beat was accepted at or before the edge that accepted the read.
+When both are accepted at one edge, the read returns the new row. A column
+that has not been written since ``pclk_rst_n`` was released returns
+unspecified data.
+
+Deblock line store (north, ``pclk``)
+------------------------------------
+
+The store keeps 960 bits for each of the 256 macroblock columns, as four
+240-bit beats. The block does not interpret them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``dbk_wr_valid``, ``dbk_wr_ready``, ``dbk_wr_column[7:0]``, ``dbk_wr_data[239:0]``, ``dbk_wr_last``
+     - Write of one column as four beats, beat 0 first. ``dbk_wr_last`` is
+       high on beat 3. The column must be equal on the four beats.
+   * - ``dbk_rd_valid``, ``dbk_rd_ready``, ``dbk_rd_column[7:0]``
+     - Read request for one column.
+   * - ``dbk_rsp_valid``, ``dbk_rsp_ready``, ``dbk_rsp_data[239:0]``, ``dbk_rsp_last``
+     - Four response beats per request, beat 0 first, ``dbk_rsp_last`` on
+       beat 3. Responses leave in request order.
+
+A read request is not accepted while a write is between its first and last
+beat, so a read returns either all four old beats or all four new ones. A read
+accepted at the edge that accepts a write's last beat, or later, returns the
+new data. A column that has not been written since ``pclk_rst_n`` was released
+returns unspecified data.
+
+AXI4 master (south, ``mclk``)
+-----------------------------
+
+The block is an AXI4 master with 40-bit addresses and 256-bit data. It
+issues two kinds of burst, each a single INCR burst of full beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst
+     - Length
+     - ID
+     - Purpose
+   * - Line fill read
+     - 8 beats (``arlen`` 7), 256 bytes
+     - always 0
+     - One line block for the reference cache.
+   * - Tile write
+     - 2 beats (``awlen`` 1), 64 bytes, all strobes set
+     - index of the scheduler window entry
+     - One tile of a reconstructed macroblock.
+
+``axsize`` is 5 and ``axburst`` is INCR on every burst. Every fill uses one
+read ID, so read data returns whole lines in request order with no
+interleaving. Write responses may return in any order.
+
+The ports are ``axi_awvalid``, ``axi_awready``, ``axi_awid[4:0]``,
+``axi_awaddr[39:0]``, ``axi_awlen[7:0]``, ``axi_awsize[2:0]``,
+``axi_awburst[1:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[255:0]``,
+``axi_wstrb[31:0]``, ``axi_wlast``, ``axi_bvalid``, ``axi_bready``,
+``axi_bid[4:0]``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``,
+``axi_arid[4:0]``, ``axi_araddr[39:0]``, ``axi_arlen[7:0]``,
+``axi_arsize[2:0]``, ``axi_arburst[1:0]``, ``axi_rvalid``, ``axi_rready``,
+``axi_rid[4:0]``, ``axi_rdata[255:0]``, ``axi_rresp[1:0]`` and
+``axi_rlast``.
+
+Ordering rules:
+
+- A read of a line block is issued only after the AW of every tile write to
+  that line block that was accepted earlier has been issued and its B
+  response received. Reads and writes of different line blocks may leave in
+  any order.
+- Two writes to one tile leave in the order in which their macroblocks were
+  accepted, and the second AW is issued only after the first B.
+- W data follows AW order. The write-back FIFO holds each tile until its B
+  response has arrived.
+- A read response with ``rresp`` other than OKAY still returns its data to
+  the waiting requests, but the line is not kept in the cache. It sets
+  ``IRQ_STATUS.RD_ERR`` and counts in ``RD_ERR_COUNT``. A write response
+  other than OKAY sets ``IRQ_STATUS.WR_ERR`` and counts in ``WR_ERR_COUNT``;
+  the tile is not written again.
+
+APB register port (west, ``apb_clk``)
+-------------------------------------
+
+The port is an APB slave with ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
+``apb_pready`` and ``apb_pslverr``. Every access completes with ``pready``
+in its access phase, without wait states. An address that is not in the map
+below answers with ``pslverr`` high, and a write to it changes nothing.
+``apb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x44504201
+     - Block identifier and version.
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ``FLUSH``: write 1 to invalidate every cached line. Reads 1
+       until the invalidation has reached ``pclk``, then 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - see fields
+     - Bit 0 ``SLOT_BUSY``: a slot write has not reached ``pclk`` yet.
+       Bit 1 ``PCLK_READY``: ``pclk`` is out of reset and its slot table is
+       loaded. Bit 2 ``MCLK_READY``: ``mclk`` is out of reset.
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - Bit 0 ``RD_ERR``, bit 1 ``WR_ERR``.
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - Bit 0 and bit 1 enable the bits of ``IRQ_STATUS``.
+   * - 0x014
+     - ``RD_ERR_COUNT``
+     - RO
+     - 0
+     - Read responses with an error, saturating at 0xFFFF in bits 15:0.
+   * - 0x018
+     - ``WR_ERR_COUNT``
+     - RO
+     - 0
+     - Write responses with an error, saturating at 0xFFFF in bits 15:0.
+   * - 0x100 + 16 s
+     - ``SLOT_LUMA_BASE``
+     - RW
+     - 0
+     - Bits 25:0: luma plane base, address bits 39:14.
+   * - 0x104 + 16 s
+     - ``SLOT_CHROMA_BASE``
+     - RW
+     - 0
+     - Bits 25:0: chroma plane base, address bits 39:14.
+   * - 0x108 + 16 s
+     - ``SLOT_PITCH``
+     - RW
+     - 0
+     - Bits 7:0: distance between line-block rows in units of 16 KB.
+   * - 0x10C + 16 s
+     - ``SLOT_FORMAT``
+     - RW
+     - 0
+     - Bits 8:0 ``WIDTH_MBS`` (1 to 256), bits 23:16 ``HEIGHT_MBS`` (1 to
+       255), bit 28 ``CHROMA422``, bit 29 ``BIT10``. A write of this register
+       commits the whole slot.
+
+Writes to ``SLOT_LUMA_BASE``, ``SLOT_CHROMA_BASE`` and ``SLOT_PITCH`` are
+held in the APB domain. A write of ``SLOT_FORMAT`` sends the slot's four
+registers to ``pclk`` as one update, and ``STATUS.SLOT_BUSY`` is 1 until it
+has arrived. A second ``SLOT_FORMAT`` write while ``SLOT_BUSY`` is 1 waits:
+its access phase ends only when the first update has arrived. Reserved bits
+read as 0.
+
+When a slot update reaches ``pclk``, every cached line of that slot becomes
+invalid for requests accepted from then on, and fills already in flight for
+that slot still serve the requests that wait on them but are not kept.
+
+Resets
+------
+
+A reset of one domain alone affects only that domain's state, and never
+leaves an AXI transaction half done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+     - What the other domains see
+   * - ``pclk_rst_n``
+     - Empties the cache, the request and response pipelines, and the
+       macroblock being received. Tile writes that are not yet issued on AW
+       are dropped; those already issued complete. The slot table is copied
+       again from the APB registers after the reset ends.
+     - Fills issued before the reset still complete on AXI and their data is
+       discarded. All ``pclk`` ready outputs stay low until the slot table is
+       loaded, the discarded fills have drained and the issued writes have
+       their B responses.
+   * - ``mclk_rst_n``
+     - Must be asserted only together with the NoC port's reset. Empties the
+       scheduler window and the AXI channels.
+     - No accepted work is lost. Fills that were outstanding and tile writes
+       without a B response are issued again after the reset ends. ``pclk``
+       ports only see backpressure meanwhile.
+   * - ``apb_rst_n``
+     - Returns every register to its reset value and clears ``apb_irq``.
+     - The ``pclk`` slot table keeps its entries until a new slot write
+       arrives.
+
+No port accepts a transfer while the logic behind it is in reset or flushing:
+every ready and valid output of a domain is low from the assertion of its
+reset until the domain can take the transfer. A transfer offered at the first
+rising edge after that is accepted normally.
+
+Throughput
+----------
+
+At 4:2:2 and 10 bits, the block stores one macroblock, serves its intra row
+and four deblock beats each way, and fetches its eight bi-predicted 8x8
+references (13 by 13 luma samples and 10 by 9 interleaved chroma samples
+each) within 240 ``pclk`` cycles on cache hits. The bench reports the mean as
+``mb_cycles``.

@@ -1,0 +1,13 @@
+// Static clock mux
+
+module dpb_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  // Select is static in every mode, so no glitch-free switch is needed
+  assign clk_out = select ? clk1 : clk0;
+
+endmodule
