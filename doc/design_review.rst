@@ -1,0 +1,196 @@
+Malachite-DPB design review
+===========================
+
+The architecture was reviewed before any design work, and the specification
+was reviewed again once it was written. Each review worked concrete cases
+through the documents and kept only faults that it could show with a failing
+case. Findings of the architecture review are numbered DR, those of the
+specification review PR. Every finding is fixed in "Malachite-DPB
+specification" or "Malachite-DPB interface".
+
+The last column names the bench run (``+test=NAME``), model, simulation or
+flow run that covers the case. It does not say that the case passes. Results
+are entered as those runs are done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 13x13 luma reference at 10 bits and x offset 7, with a line stored
+       as 2x2 tiles, needs two words of one macro for one row. An MB then
+       takes 352 cycles. 4:2:0 8-bit chroma fails the same way.
+     - high
+     - A line block is 16 samples wide in every plane and format. A cache
+       word holds one line row (two at 8 bits). The fill path gathers the
+       whole line from one 8-beat burst and writes whole words.
+     - ``workload``, ``fmt420_8``
+   * - DR-2
+     - MB column 0 with luma vector x = -20 fetches x = -22 to -10, which
+       maps to line columns -2 and -1, outside the plane. x = 4100 fails at
+       the right edge.
+     - high
+     - ``ref_front`` clamps line columns as well as rows and passes the
+       border offsets to ``ref_align``, which replicates the border sample.
+     - ``edges``
+   * - DR-3
+     - A fill is issued, ``pclk`` is reset, a new miss reuses the fill slot,
+       and the old R data is written as the new line. A flush of the FIFO
+       loses the W data of an issued AW. After an ``mclk`` reset, accepted
+       requests wait for lost fills forever.
+     - high
+     - Restart handshake. The memory side drains (R data of issued fills
+       discarded, issued writes completed to B) before ``pclk`` runs again.
+       After an ``mclk`` reset the pixel side issues its fills again.
+     - ``reset_pclk``, ``reset_mclk``, ``axi_random``, ``dpb_messages``
+   * - DR-4
+     - ``scan_en`` rises late after a ``scan_clk`` edge. A PLL-side
+       synchronizer opens the ``scan_clk`` path while ``scan_clk`` is high,
+       and every chain takes an extra shift. An enable flop on ``scan_clk``
+       inside a chain would stop ``scan_clk`` during a load.
+     - high
+     - Each side of the clock switch is enabled on its own clock while that
+       clock is low. The OCC flops are out of the chains and reset
+       asynchronously. (The ``scan_clk`` side was changed again by PR-3.)
+     - ``scripts/occ_sim.sh`` on RTL and netlist, ``scan_en`` at both ends
+       of its budget
+   * - DR-5
+     - A request for slot 3 waits on a fill. Slot 3 is rewritten and the
+       fill dropped, so the in-order response port stalls for good. A miss
+       between invalidation and the arrival of the new base fetches the old
+       frame and keeps it.
+     - high
+     - A slot write applies to requests accepted after it reaches ``pclk``.
+       Each slot has a generation in every tag and fill. A stale fill
+       serves the requests waiting on it and is not installed.
+     - ``slot_reprogram``, ``dpb_cache_pipeline``
+   * - DR-6
+     - A rising-edge flop followed by a falling-edge flop in one chain: the
+       second takes the first one's new bit in the same cycle, so the chain
+       is one stage short. ``scan_en`` falling before the falling edge makes
+       every SDFL capture.
+     - high
+     - Falling-edge flops are stitched at the head of their chain.
+       ``scan_en`` is timed against the falling edge of ``scan_clk``.
+     - scan shift simulation through every chain,
+       ``scripts/check_floorplan.py`` (chain order and domains)
+   * - DR-7
+     - The OCC (69 ps in LVT), a 100 ps trunk and one tree of five or six
+       levels over the whole core (about 260 ps) give about 430 ps of
+       ``pclk`` insertion against 420 ps.
+     - high
+     - OCC budget 70 ps, a ``pclk`` trunk ending in four to eight taps with
+       about three levels below each, SLVT clock cells, budgets of 390 ps
+       and 300 ps, insertion measured from the first placed design.
+     - own insertion script on the placed and routed design
+   * - DR-8
+     - An MB enters ``wb_fifo`` as 8 luma then 8 chroma tiles. The scheduler
+       sends a chroma burst first, and the W data at the FIFO head (luma
+       tile 0) is written at the chroma address.
+     - medium
+     - A write entry holds its FIFO index and W data is read by that index.
+       Entries are freed in order.
+     - ``axi_random``, ``backpressure``, ``hazards``, ``dpb_messages``
+   * - DR-9
+     - A pan at 4:2:2 and 10 bits brings 14 new lines per MB. All 112 fill
+       writes go to the macro of one column parity, which also serves 140
+       reads: 252 cycles against 240.
+     - medium
+     - Word ``r`` of line column ``x`` is held in macro ``(r + x) mod 2``,
+       so a fill writes four words into each macro. The workload contains
+       such a pan.
+     - ``workload`` (``mb_cycles``)
+   * - DR-10
+     - Responses leave in order, so a hit accepted one cycle after a 13-row
+       hit waits 13 cycles, and one behind a miss waits far longer. Correct
+       hardware fails an 8-cycle bound on every hit.
+     - medium
+     - ``hit_cycles`` counts only hits accepted with no older response
+       pending. Queueing is reported apart.
+     - every bench run with hits (``hit_cycles``), ``workload``
+   * - DR-11
+     - With the tree built below the trunk's taps, gated branches are not
+       balanced and unlisted gated nets get no tree. 72 gates gave 84 ps of
+       skew on this kit, and macro clock pins add to it.
+     - medium
+     - Gates at the leaves, every gated net listed, gated branches balanced
+       by buffers before repair, a 40 ps target counting macro clock pins.
+     - own skew script on the placed and routed design
+   * - DR-12
+     - Two bits of one write pointer take 1.00 ns and 0.05 ns. With 80 ps of
+       launch skew and 80 ps of skew at the synchronizers they arrive up to
+       1.11 ns apart, more than one source period, although each path meets
+       a 1.0 ns bound.
+     - medium
+     - Multi-bit Gray and handshake crossings launched on ``pclk`` are
+       bounded at 0.8 ns, others at 1.0 ns.
+     - placement timing report (crossing paths)
+   * - DR-13
+     - The macro row is 292.75 um wide in a core of about 295 um. With
+       somewhat fewer cells than estimated the core becomes narrower than
+       the row, and a halo at the back-to-back joints breaks the fit as
+       well.
+     - medium
+     - Back-to-back macros abut with no halo. The row is checked against the
+       outline at RTL freeze. The single macro's channel may shrink to 12 um
+       if global routing shows no overflow there, and below that the
+       floorplan is redesigned.
+     - ``scripts/check_floorplan.py``, global routing overflow of the
+       placement run
+   * - PR-1
+     - Bank bits XORed with the MB row: a 4:2:0 8-bit chroma line block
+       holds the chroma of two MB rows, which got different XOR values, so
+       one line block sat at two addresses. At 10 bits both line blocks of
+       one MB row got the same XOR and opened one bank.
+     - high
+     - Address bits 13:10 are XORed with the low bits of the line-block row
+       and column, in one address function that fills and writes share.
+     - ``fmt420_8``, ``workload``
+   * - PR-2
+     - With one read ID per window entry, the NoC may interleave the R
+       beats of two fills. The fill path, which gathers whole lines, then
+       hangs or mixes the beats of two lines into one.
+     - high
+     - Every fill uses one ARID, so lines return whole and in request
+       order.
+     - ``axi_random``, ``dpb_messages``
+   * - PR-3
+     - The OCC's ``scan_clk`` side was enabled by a falling-edge flop. When
+       ``scan_en`` fell, one more ``scan_clk`` pulse passed before capture,
+       and when it rose, the first shift pulse was lost.
+     - high
+     - A latch-based clock gate on ``scan_clk`` whose latch follows
+       ``scan_en`` while ``scan_clk`` is low.
+     - ``scripts/occ_sim.sh``
+   * - PR-4
+     - An ``mclk`` reset while tiles wait for B: entries freed once sent were
+       gone, so accepted writes lost in the reset were never written.
+     - high
+     - A write-back entry is freed only after its B. After the restart the
+       memory side reloads its pointers from the pixel side's frozen copy and
+       writes every unfreed tile again.
+     - ``reset_mclk``, ``dpb_messages``
+   * - PR-5
+     - A fill for a line block is issued while a tile of it, accepted
+       earlier, still sits in the write-back FIFO, out of the window's
+       sight, so the fill reads old data. Lines of a slot cached before
+       macroblocks are written into it keep hitting.
+     - high
+     - Each fill carries ``tile_seq`` from its miss, and the scheduler admits
+       it only after every earlier tile has entered the window. A slot's
+       lines are invalidated when macroblocks start to be written into it.
+     - ``hazards``, ``slot_reprogram``, ``dpb_messages``,
+       ``dpb_cache_pipeline``
+   * - PR-6
+     - Reconstructed pixels carried a macroblock position but no destination
+       slot, so the write-back could neither form the frame's address nor
+       tell which slot's lines to invalidate.
+     - high
+     - ``rec_slot`` on the port, equal on every beat of a macroblock. The
+       slot entry is taken at the macroblock's first beat.
+     - ``slot_reprogram``, ``workload``
