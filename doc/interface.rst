@@ -213,12 +213,14 @@ fixed for the whole macroblock.
      - 25
      - 33
 
-The pixel beats are written to the slot's frame in DRAM as whole tiles. A
-macroblock written into a slot that holds cached lines makes those lines
-invalid: the first macroblock accepted for a slot other than the previous
-macroblock's slot invalidates every cached line of its slot, and a reference
-request for a slot in which macroblocks are being written returns unspecified
-data for the lines being written. The two intra beats update the intra
+The pixel beats are written to the slot's frame in DRAM as whole tiles. The
+first macroblock accepted for a slot other than the previous macroblock's
+slot (and the first after a ``pclk`` reset) invalidates every cached line of
+its slot. A slot is the destination from that macroblock until a macroblock
+for another slot is accepted. Reference requests for the destination slot are
+not supported while macroblocks are written into it: their data is
+unspecified, because lines cached then are not invalidated by later
+macroblocks of the same picture. The two intra beats update the intra
 neighbor store at column ``rec_mb_x``.
 
 A write that has been accepted is never overtaken by a later reference fill
@@ -331,7 +333,8 @@ APB register port (west, ``apb_clk``)
 The port is an APB slave with ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
 ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
 ``apb_pready`` and ``apb_pslverr``. Every access completes with ``pready``
-in its access phase, without wait states. An address that is not in the map
+in its first access cycle, except a ``SLOT_FORMAT`` write while
+``STATUS.SLOT_BUSY`` is 1 (see below). An address that is not in the map
 below answers with ``pslverr`` high, and a write to it changes nothing.
 ``apb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
 
