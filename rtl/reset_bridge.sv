@@ -5,6 +5,7 @@ module reset_bridge (
   input  logic pclk_rst_n,
   input  logic mclk,
   input  logic mclk_rst_n,
+  input  logic pclk_rst_pin_n,
   input  logic mclk_rst_pin_n,
   input  logic test_mode,
   input  logic m_drain_done,
@@ -39,6 +40,9 @@ module reset_bridge (
   logic     m_ack_sync;
   logic     mclk_rst_seen_n;
   logic     mclk_lost;
+  logic [1:0] mclk_settle;
+  logic     pclk_rst_seen_n;
+  logic     restart_seen;
 
   // See the mclk reset pin in pclk, asserting at once
   dpb_reset_sync u_mclk_rst_seen (
@@ -54,6 +58,17 @@ module reset_bridge (
     .q  (m_ack_sync)
   );
 
+  // Count pclk cycles since the mclk reset was last seen. The ack
+  // synchronizer may still hold an ACK from before a short mclk reset until
+  // the reset value of m_ack has crossed, so RESTART ignores it until then.
+  always_ff @(posedge pclk) begin
+    if (!mclk_rst_seen_n) begin
+      mclk_settle <= 2'd0;
+    end else if (mclk_settle != 2'd3) begin
+      mclk_settle <= mclk_settle + 2'd1;
+    end
+  end
+
   // Step the pclk side
   always_comb begin
     p_state_next = p_state;
@@ -62,7 +77,7 @@ module reset_bridge (
       // Wait out an mclk reset first, since m_ack may still show the ACK
       // from before it
       P_RESTART: begin
-        if (m_ack_sync && mclk_rst_seen_n) begin
+        if (m_ack_sync && (mclk_settle == 2'd3)) begin
           p_state_next = P_RELEASE;
         end
       end
@@ -112,22 +127,34 @@ module reset_bridge (
     .q  (p_req_sync)
   );
 
+  // See the pclk reset pin in mclk, asserting at once. The pclk side of the
+  // crossings empties as soon as pclk resets, so mclk must stop reading it
+  // then and not only when p_req has crossed.
+  dpb_reset_sync u_pclk_rst_seen (
+    .clk       (mclk),
+    .rst_n     (pclk_rst_pin_n),
+    .test_mode (test_mode),
+    .rst_sync_n(pclk_rst_seen_n)
+  );
+
+  assign restart_seen = p_req_sync | ~pclk_rst_seen_n;
+
   // Step the mclk side
   always_comb begin
     m_state_next = m_state;
     case (m_state)
       M_WAIT: begin
-        if (p_req_sync) begin
+        if (restart_seen) begin
           m_state_next = M_ACK;
         end
       end
       M_ACK: begin
-        if (!p_req_sync) begin
+        if (!restart_seen) begin
           m_state_next = M_RUN;
         end
       end
       M_RUN: begin
-        if (p_req_sync) begin
+        if (restart_seen) begin
           m_state_next = M_DRAIN;
         end
       end
@@ -156,7 +183,9 @@ module reset_bridge (
       m_run <= (m_state_next == M_RUN);
       m_drain <= (m_state_next == M_DRAIN);
       m_hold <= (m_state_next == M_WAIT) || (m_state_next == M_ACK);
-      m_load <= (m_state_next == M_ACK) && (m_state != M_ACK);
+      // Load the write-back pointers on leaving ACK, since a pclk reset
+      // during ACK can still move the pclk side
+      m_load <= (m_state == M_ACK) && (m_state_next == M_RUN);
     end
   end
 
