@@ -433,7 +433,9 @@ leaves an AXI transaction half done.
    * - ``pclk_rst_n``
      - Empties the cache, the request and response pipelines, and the
        macroblock being received. Tile writes that are not yet issued on AW
-       are dropped; those already issued complete. The slot table is copied
+       are dropped; those already issued complete, and so do the tiles that
+       are being written again after an ``mclk`` reset, because an older
+       write to the same tile may already have been acknowledged. The slot table is copied
        again from the APB registers after the reset ends.
      - Fills issued before the reset still complete on AXI and their data is
        discarded. All ``pclk`` ready outputs stay low until the slot table is
