@@ -171,12 +171,13 @@ module apb_regs
     end
   end
 
-  // Register read data and error in the setup phase
+  // Register read data and error in the setup phase, and again in an
+  // access phase that is still waiting, as after a reset in mid-access
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
-    end else if (setup_phase) begin
+    end else if (setup_phase || (apb_psel && apb_penable && !apb_pready)) begin
       apb_prdata <= apb_pwrite ? 32'h0 : read_data;
       apb_pslverr <= ~address_mapped;
     end
@@ -186,9 +187,11 @@ module apb_regs
   // other access ends in its first access cycle.
   assign slot_pending_next = slot_pending & ~slot_done;
 
+  // Keep pready low in reset, so no access completes while the registers
+  // are being cleared
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
-      apb_pready <= 1'b1;
+      apb_pready <= 1'b0;
     end else if (setup_phase) begin
       apb_pready <= ~(apb_pwrite & is_slot & (address_field == 2'd3) & slot_pending_next);
     end else if (apb_psel && apb_penable && !apb_pready) begin
