@@ -1,0 +1,414 @@
+// AXI4 memory for the testbench
+
+`timescale 1ns / 1ps
+
+module dpb_axi_memory
+  import dpb_model::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         awvalid,
+  output logic         awready,
+  input  logic [4:0]   awid,
+  input  logic [39:0]  awaddr,
+  input  logic [7:0]   awlen,
+  input  logic [2:0]   awsize,
+  input  logic [1:0]   awburst,
+
+  input  logic         wvalid,
+  output logic         wready,
+  input  logic [255:0] wdata,
+  input  logic [31:0]  wstrb,
+  input  logic         wlast,
+
+  output logic         bvalid,
+  input  logic         bready,
+  output logic [4:0]   bid,
+  output logic [1:0]   bresp,
+
+  input  logic         arvalid,
+  output logic         arready,
+  input  logic [4:0]   arid,
+  input  logic [39:0]  araddr,
+  input  logic [7:0]   arlen,
+  input  logic [2:0]   arsize,
+  input  logic [1:0]   arburst,
+
+  output logic         rvalid,
+  input  logic         rready,
+  output logic [4:0]   rid,
+  output logic [255:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast
+);
+
+  localparam real DRIVE_DELAY = 0.05;
+
+  // settings, written by the testbench
+  int  ready_percent = 100;
+  int  valid_percent = 100;
+  int  read_latency_min = 6;
+  int  read_latency_max = 6;
+  int  write_latency_min = 4;
+  int  write_latency_max = 4;
+  bit  reorder_b = 0;
+  int  read_error_percent = 0;
+  int  write_error_percent = 0;
+
+  // storage
+  dram_image store = new();
+
+  typedef struct {
+    bit [4:0]   id;
+    bit [39:0]  address;
+    bit [255:0] data [8];
+    bit [1:0]   resp [8];
+    longint     due;
+    int         epoch;
+  } read_burst_t;
+
+  typedef struct {
+    bit [4:0]  id;
+    bit [39:0] address;
+    int        epoch;
+  } write_address_t;
+
+  typedef struct {
+    bit [4:0]   id;
+    bit [39:0]  address;
+    bit [511:0] data;
+    bit [1:0]   resp;
+    longint     due;
+    int         epoch;
+  } write_response_t;
+
+  read_burst_t     read_queue [$];
+  write_address_t  address_queue [$];
+  bit [255:0]      write_beats [$];
+  write_response_t response_list [$];
+
+  // completed transfers, consumed by the testbench
+  write_record_t   write_log [$];
+  read_record_t    read_log [$];
+  write_address_t  issued_writes [$];
+
+  // statistics
+  longint cycle;
+  int     epoch;
+  int     reads_accepted;
+  int     writes_accepted;
+  int     read_errors;
+  int     write_errors;
+  int     read_write_overlaps;
+  int     read_beat_index;
+  bit     read_fire;
+  bit     response_fire;
+  bit     b_active;
+  write_response_t b_current;
+
+  // previous-edge values for the stability checks
+  bit          ar_waiting;
+  logic [57:0] ar_held;
+  bit          aw_waiting;
+  logic [57:0] aw_held;
+  bit          w_waiting;
+  logic [288:0] w_held;
+
+  int errors;
+
+  function automatic void report_error(string message);
+    $error("%s", message);
+    errors++;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom_range(99)) < percent;
+  endfunction
+
+  // Unfinished transfers that were accepted before the testbench's epoch mark
+  function automatic int older_transfers(int mark);
+    int count;
+    count = 0;
+    foreach (read_queue[k]) begin
+      if (read_queue[k].epoch < mark) begin
+        count++;
+      end
+    end
+    foreach (address_queue[k]) begin
+      if (address_queue[k].epoch < mark) begin
+        count++;
+      end
+    end
+    foreach (response_list[k]) begin
+      if (response_list[k].epoch < mark) begin
+        count++;
+      end
+    end
+    if (b_active && b_current.epoch < mark) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit idle();
+    return read_queue.size() == 0 && address_queue.size() == 0 && write_beats.size() == 0
+           && response_list.size() == 0 && !b_active;
+  endfunction
+
+  function automatic bit write_in_flight(bit [39:0] address, bit line);
+    foreach (address_queue[k]) begin
+      if (line ? address_queue[k].address[39:8] == address[39:8] : address_queue[k].address[39:6] == address[39:6]) begin
+        return 1;
+      end
+    end
+    foreach (response_list[k]) begin
+      if (line ? response_list[k].address[39:8] == address[39:8] : response_list[k].address[39:6] == address[39:6]) begin
+        return 1;
+      end
+    end
+    if (b_active && (line ? b_current.address[39:8] == address[39:8] : b_current.address[39:6] == address[39:6])) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit [1:0] error_code();
+    return $urandom_range(1) ? 2'b10 : 2'b11;
+  endfunction
+
+  initial begin
+    awready = 0;
+    wready = 0;
+    bvalid = 0;
+    bid = '0;
+    bresp = '0;
+    arready = 0;
+    rvalid = 0;
+    rid = '0;
+    rdata = '0;
+    rresp = '0;
+    rlast = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      // Drop every transfer with the NoC port reset
+      read_queue.delete();
+      address_queue.delete();
+      write_beats.delete();
+      response_list.delete();
+      b_active = 0;
+      read_beat_index = 0;
+      ar_waiting = 0;
+      aw_waiting = 0;
+      w_waiting = 0;
+      #(DRIVE_DELAY);
+      awready = 0;
+      wready = 0;
+      arready = 0;
+      bvalid = 0;
+      rvalid = 0;
+      rlast = 0;
+    end else begin
+      // Check payloads held while waiting
+      if (ar_waiting && (arvalid !== 1'b1 || {arid, araddr, arlen, arsize, arburst} !== ar_held)) begin
+        report_error($sformatf("AXI AR changed or dropped before arready: valid %0b, %014h then %014h", arvalid,
+                               ar_held, {arid, araddr, arlen, arsize, arburst}));
+      end
+      if (aw_waiting && (awvalid !== 1'b1 || {awid, awaddr, awlen, awsize, awburst} !== aw_held)) begin
+        report_error($sformatf("AXI AW changed or dropped before awready: valid %0b, %014h then %014h", awvalid,
+                               aw_held, {awid, awaddr, awlen, awsize, awburst}));
+      end
+      if (w_waiting && (wvalid !== 1'b1 || {wdata, wstrb, wlast} !== w_held)) begin
+        report_error($sformatf("AXI W changed or dropped before wready: valid %0b, last %0b then %0b", wvalid, w_held[0],
+                               wlast));
+      end
+      ar_waiting = arvalid === 1'b1 && !arready;
+      ar_held = {arid, araddr, arlen, arsize, arburst};
+      aw_waiting = awvalid === 1'b1 && !awready;
+      aw_held = {awid, awaddr, awlen, awsize, awburst};
+      w_waiting = wvalid === 1'b1 && !wready;
+      w_held = {wdata, wstrb, wlast};
+
+      // Accept a read burst
+      if (arvalid === 1'b1 && arready) begin
+        read_burst_t burst;
+        if (arid !== 5'd0 || arlen !== 8'd7 || arsize !== 3'd5 || arburst !== 2'd1 || araddr[7:0] !== 8'h00) begin
+          report_error($sformatf("AXI AR not a line fill: id %0d addr %010h len %0d size %0d burst %0d", arid, araddr, arlen, arsize, arburst));
+        end
+        if (write_in_flight(araddr, 1)) begin
+          read_write_overlaps++;
+        end
+        burst.id = arid;
+        burst.address = araddr;
+        burst.due = cycle + longint'(pick(read_latency_min, read_latency_max));
+        burst.epoch = epoch;
+        for (int k = 0; k < 8; k++) begin
+          burst.data[k] = store.read_beat({araddr[39:8], 3'(k)});
+          burst.resp[k] = 2'b00;
+        end
+        if (chance(read_error_percent)) begin
+          if (chance(50)) begin
+            for (int k = 0; k < 8; k++) begin
+              burst.resp[k] = error_code();
+            end
+          end else begin
+            burst.resp[$urandom_range(7)] = error_code();
+          end
+        end
+        read_queue.push_back(burst);
+        reads_accepted++;
+      end
+
+      // Accept a write address
+      if (awvalid === 1'b1 && awready) begin
+        write_address_t request;
+        if (awlen !== 8'd1 || awsize !== 3'd5 || awburst !== 2'd1 || awaddr[5:0] !== 6'h00) begin
+          report_error($sformatf("AXI AW not a tile write: id %0d addr %010h len %0d size %0d burst %0d", awid, awaddr, awlen, awsize, awburst));
+        end
+        if (write_in_flight(awaddr, 0)) begin
+          report_error($sformatf("AXI AW to tile %010h issued before the B of the previous write to it", awaddr));
+        end
+        request.id = awid;
+        request.address = awaddr;
+        request.epoch = epoch;
+        address_queue.push_back(request);
+        issued_writes.push_back(request);
+        writes_accepted++;
+      end
+
+      // Accept write data
+      if (wvalid === 1'b1 && wready) begin
+        if (wstrb !== '1) begin
+          report_error($sformatf("AXI W strobes %08h, expected all set", wstrb));
+        end
+        if (wlast !== write_beats.size()[0]) begin
+          report_error($sformatf("AXI W last %0b on beat %0d of a tile", wlast, write_beats.size()));
+        end
+        write_beats.push_back(wdata);
+      end
+
+      // Pair W data with the oldest write address
+      while (write_beats.size() >= 2 && address_queue.size() > 0) begin
+        write_response_t response;
+        write_address_t request;
+        request = address_queue.pop_front();
+        response.id = request.id;
+        response.address = request.address;
+        response.data[255:0] = write_beats.pop_front();
+        response.data[511:256] = write_beats.pop_front();
+        response.resp = chance(write_error_percent) ? error_code() : 2'b00;
+        response.due = cycle + longint'(pick(write_latency_min, write_latency_max));
+        response.epoch = request.epoch;
+        response_list.push_back(response);
+      end
+
+      // Finish a read beat
+      read_fire = rvalid && rready === 1'b1;
+      response_fire = bvalid && bready === 1'b1;
+      if (read_fire) begin
+        if (read_beat_index == 7) begin
+          read_burst_t burst;
+          read_record_t record;
+          burst = read_queue.pop_front();
+          record.address = burst.address;
+          record.error = 0;
+          for (int k = 0; k < 8; k++) begin
+            if (burst.resp[k] != 2'b00) begin
+              record.error = 1;
+            end
+          end
+          if (record.error) begin
+            read_errors++;
+          end
+          read_log.push_back(record);
+          read_beat_index = 0;
+        end else begin
+          read_beat_index++;
+        end
+      end
+
+      // Finish a write response; the data lands in memory with its B
+      if (response_fire) begin
+        write_record_t record;
+        if (b_current.resp == 2'b00) begin
+          store.write_tile(b_current.address, b_current.data);
+        end else begin
+          write_errors++;
+        end
+        record.address = b_current.address;
+        record.data = b_current.data;
+        record.resp = b_current.resp;
+        record.epoch = b_current.epoch;
+        write_log.push_back(record);
+        b_active = 0;
+      end
+
+      // Choose the next write response, oldest first within each ID
+      if (!b_active && response_list.size() > 0) begin
+        int candidates [$];
+        bit seen [bit [4:0]];
+        candidates.delete();
+        seen.delete();
+        foreach (response_list[k]) begin
+          if (!seen.exists(response_list[k].id)) begin
+            seen[response_list[k].id] = 1;
+            if (response_list[k].due <= cycle) begin
+              candidates.push_back(k);
+            end
+          end
+          if (!reorder_b) begin
+            break;
+          end
+        end
+        if (candidates.size() > 0) begin
+          int choice;
+          choice = candidates[$urandom_range(candidates.size() - 1)];
+          b_current = response_list[choice];
+          response_list.delete(choice);
+          b_active = 1;
+        end
+      end
+
+      #(DRIVE_DELAY);
+      arready = chance(ready_percent);
+      awready = chance(ready_percent);
+      wready = chance(ready_percent);
+
+      // Drive read data once the burst is due
+      if (rvalid && !read_fire) begin
+        // hold the beat
+      end else if (read_queue.size() > 0 && read_queue[0].due <= cycle && chance(valid_percent)) begin
+        rvalid = 1;
+        rid = read_queue[0].id;
+        rdata = read_queue[0].data[read_beat_index];
+        rresp = read_queue[0].resp[read_beat_index];
+        rlast = read_beat_index == 7;
+      end else begin
+        rvalid = 0;
+        rlast = 0;
+      end
+
+      // Drive the write response
+      if (bvalid && !response_fire) begin
+        // hold the response
+      end else if (b_active && chance(valid_percent)) begin
+        bvalid = 1;
+        bid = b_current.id;
+        bresp = b_current.resp;
+      end else begin
+        bvalid = 0;
+      end
+    end
+  end
+
+endmodule
