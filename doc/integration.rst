@@ -130,8 +130,8 @@ Test
 ----
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation, and
-``scan_out`` is then 0. The block has 16 scan chains (``scan_in[15:0]``,
-``scan_out[15:0]``), each of one clock domain and at most 1,400 flops.
+``scan_out`` is then 0. The block has 24 scan chains (``scan_in[23:0]``,
+``scan_out[23:0]``), each of one clock domain and at most 1,400 flops.
 Sequencing of the test controls is in "Malachite-DPB OCC programming".
 
 Power

@@ -35,7 +35,7 @@ Clocks and resets
      - in
      - Test controls. Both are 0 in functional operation. See the OCC
        programming note.
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
      - in, out
      - Scan chain heads and tails. ``scan_out`` is 0 in functional operation.
 

@@ -136,8 +136,16 @@ module axi_master
   always_ff @(posedge clk) begin
     if (issue_valid && issue_write) begin
       axi_awaddr <= {issue_addr, 6'h00};
-      axi_awid <= issue_id;
       queue_index[queue_tail] <= issue_fifo_index;
+    end
+  end
+
+  // Reset the ID, so no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_awid <= '0;
+    end else if (issue_valid && issue_write) begin
+      axi_awid <= issue_id;
     end
   end
 
@@ -243,7 +251,15 @@ module axi_master
 
   always_ff @(posedge clk) begin
     if (beat_release) begin
-      {axi_wlast, axi_wdata} <= beat_buffer[beat_head];
+      axi_wdata <= beat_buffer[beat_head][255:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_wlast <= 1'b0;
+    end else if (beat_release) begin
+      axi_wlast <= beat_buffer[beat_head][256];
     end
   end
 

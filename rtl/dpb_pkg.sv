@@ -4,7 +4,7 @@ package dpb_pkg;
 
   // sizing
   parameter int WINDOW_ENTRIES = 16;
-  parameter int SCAN_CHAINS = 16;
+  parameter int SCAN_CHAINS = 24;
 
   // picture and slot table
   parameter int SLOTS = 16;

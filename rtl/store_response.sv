@@ -47,7 +47,9 @@ module store_response #(
   // Shift toward the head and append behind the last entry
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && (write_index == 3'(i))) begin
+      if (!rst_n) begin
+        entry[i] <= '0;
+      end else if (push && (write_index == 3'(i))) begin
         entry[i] <= push_data;
       end else if (pop && (i < DEPTH - 1)) begin
         entry[i] <= entry[(i + 1) % DEPTH];

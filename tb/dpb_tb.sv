@@ -23,8 +23,8 @@ module dpb_tb;
   logic        apb_rst_n = 1;
   logic        test_mode = 0;
   logic        scan_en = 0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [dpb_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [dpb_pkg::SCAN_CHAINS-1:0] scan_out;
 
   // north ports
   logic         ref_req_valid = 0;
