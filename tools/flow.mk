@@ -1,0 +1,58 @@
+# Tool commands of the flow
+
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr --version 2>/dev/null | head -1; eqcheck --version 2>/dev/null | head -1)
+
+# Synthesis
+define run_synth
+	gatesyn tools/synth.tcl $(BUILD) $(SDC_FUNC) $(BUILD)/rtl.f > $(BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth.log
+	cat $(BUILD)/synth_counts.txt
+endef
+
+# Stop the layout at any name that matches nothing or value that is guessed.
+# The three reset ports have no input delay by design: a maximum delay bounds them.
+ALLOWED_MESSAGES = 'STA-9760:3 input port(s) missing set_input_delay'
+
+# Layout stage: script, log, checks that end it
+define run_layout
+	STAGE_HOOK=tools/layout_checks.tcl STAGE_CHECKS='$(3)' laypnr --no-guess --allow $(ALLOWED_MESSAGES) -exit $(1) > $(2) 2>&1 \
+	  || { rm -f $@; tail -20 $(2); exit 1; }
+	grep -E '^(floorplan|scan_swap|check):' $(2) || true
+endef
+
+# Layout report, which judges nothing
+define run_report
+	laypnr -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# Netlist of the placed design, taps left out
+define write_placed_netlist
+	echo 'read_db $(BUILD)/3_place.odb' > $(BUILD)/3_place_netlist.tcl
+	echo 'write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $(BUILD)/3_place.v' >> $(BUILD)/3_place_netlist.tcl
+	laypnr -exit $(BUILD)/3_place_netlist.tcl > $(BUILD)/3_place_netlist.log 2>&1
+endef
+
+# Equivalence of the placed netlist with the RTL, scan held off. The checker
+# refuses links and inputs in its own folder, so it runs in the real build
+# folder with copies one level below. Reads past the end of a few arrays give
+# x in the reference, so an x may take any value (golden_x: dont_care).
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+define run_equiv
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@echo "equiv: writing the RTL reference"
+	@gatesyn ref --top dpb $(addprefix --lib ,$(LIBERTY)) -o $(EQUIV_DIR)/in/ref.v \
+	  --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail $(EQUIV_DIR)/ref.log; exit 1; }
+	@cp $(BUILD)/3_place.v $(EQUIV_DIR)/in/net.v
+	@cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
+	@{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: dpb"; echo "verilog_design2_top: dpb"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIBERTY)))]"; \
+	  echo "mode: replace"; echo "golden_x: dont_care"; echo "coarse_cells: true"; \
+	  echo "clock: [pclk, mclk, apb_clk, scan_clk]"; echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; echo "hints: [in/stages]"; echo "budget_wall_s: 1500"; \
+	  echo "report_json: report.json"; echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
+	@echo "equiv: proving $(BUILD)/3_place.v against the RTL"
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+endef
