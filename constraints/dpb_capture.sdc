@@ -1,0 +1,16 @@
+# dpb at-speed capture mode
+
+set dpb_mode capture
+source constraints/dpb_clocks.tcl
+
+# Hold the test controls for capture
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Close both OCC scan gates. scan_en holds their enables low through capture, but the timer passes a clock through a gate whose enable is only constant.
+set_case_analysis 0 [get_pins -hierarchical *u_scan_gate.u_icg/GCLK]
+
+source constraints/dpb_ports.tcl
+source constraints/dpb_north.tcl
+source constraints/dpb_axi.tcl
+source constraints/dpb_crossings.tcl

@@ -1,0 +1,24 @@
+# dpb scan shift mode
+
+set dpb_mode shift
+source constraints/dpb_clocks.tcl
+
+# Hold the test controls for shift
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Close both OCC pulse gates. In shift each OCC holds its PLL enable low, so only scan_clk reaches the registers.
+set_case_analysis 0 [get_pins -hierarchical *u_pll_gate.u_icg/GCLK]
+
+source constraints/dpb_ports.tcl
+source constraints/dpb_crossings.tcl
+
+# Bound the pixel and memory ports like asynchronous inputs and outputs.
+# Every flop takes SI in shift, so none of them is sampled; func and capture
+# hold them to their budgets.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports -filter "direction == input" {ref_* rec_* ngb_* dbk_* axi_*}]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports -filter "direction == output" {ref_* rec_* ngb_* dbk_* axi_*}]
+
+# Drop hold on the same ports, since nothing samples them in shift
+set_false_path -hold -from [get_ports -filter "direction == input" {ref_* rec_* ngb_* dbk_* axi_*}]
+set_false_path -hold -to [get_ports -filter "direction == output" {ref_* rec_* ngb_* dbk_* axi_*}]
