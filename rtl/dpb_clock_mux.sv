@@ -7,7 +7,21 @@ module dpb_clock_mux (
   output logic clk_out
 );
 
-  // Select is static in every mode, so no glitch-free switch is needed
-  assign clk_out = select ? clk1 : clk0;
+  logic select_n;
+
+  // Build the mux from an AND-OR cell. A mapped mux may carry a consensus
+  // term of both clocks, which case analysis on select does not cut.
+  INVx2_ASAP7_75t_SL u_select_inv (
+    .A(select),
+    .Y(select_n)
+  );
+
+  AO22x2_ASAP7_75t_SL u_mux (
+    .A1(clk0),
+    .A2(select_n),
+    .B1(clk1),
+    .B2(select),
+    .Y (clk_out)
+  );
 
 endmodule

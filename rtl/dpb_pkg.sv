@@ -3,7 +3,7 @@
 package dpb_pkg;
 
   // sizing
-  parameter int WINDOW_ENTRIES = 16;
+  parameter int WINDOW_ENTRIES = 12;
   parameter int SCAN_CHAINS = 24;
 
   // picture and slot table

@@ -1,0 +1,10 @@
+// Simulation model of the kit inverter used in the RTL
+
+module INVx2_ASAP7_75t_SL (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
