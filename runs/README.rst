@@ -1,0 +1,57 @@
+Runs
+====
+
+Every layout run that decided something is listed here, newest last. Slack
+is setup slack at SS with 5% OCV and the specification's uncertainties,
+from the flow's own report (``build/dpb/3_place_report.txt`` and its later
+stages), not from sign-off unless the row says so. A dash means that the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS pclk / mclk / apb_clk (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - P1
+     - 84a5200, ``WINDOW_ENTRIES`` 16
+     - placement
+     - -8.8 / +281.3 / -1,683.6
+     - -2,862,176 (all clocks)
+     - -
+     - -
+     - -
+     - 18,281
+     - 119,106
+   * - P2
+     - d493c56, ``WINDOW_ENTRIES`` 16
+     - placement
+     - +48.9 / +273.4 / -1,656.2
+     - -2,795,484 (all clocks)
+     - -
+     - -
+     - -
+     - 18,195
+     - 118,750
+   * - P3
+     - 5804419, ``WINDOW_ENTRIES`` 12
+     - placement
+     - +99.7 / +192.7 / +653.6
+     - 0
+     - -
+     - -
+     - -
+     - 17,739
+     - 113,533
+
+Records:
+
+- ``trial_netlist.rst``: runs P1 to P3, the size of the first synthesis and
+  the APB clock mux.
