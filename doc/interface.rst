@@ -411,7 +411,10 @@ Writes to ``SLOT_LUMA_BASE``, ``SLOT_CHROMA_BASE`` and ``SLOT_PITCH`` are
 held in the APB domain. A write of ``SLOT_FORMAT`` sends the slot's four
 registers to ``pclk`` as one update, and ``STATUS.SLOT_BUSY`` is 1 until it
 has arrived. A second ``SLOT_FORMAT`` write while ``SLOT_BUSY`` is 1 waits:
-its access phase ends only when the first update has arrived. Reserved bits
+its access phase ends only when the first update has arrived. With
+``pclk`` running, an update arrives within one ``apb_clk`` cycle of the
+access phase that wrote it, so a second write issued right after it waits
+at most one cycle. Reserved bits
 read as 0.
 
 When a slot update reaches ``pclk``, every cached line of that slot becomes

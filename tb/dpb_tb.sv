@@ -11,6 +11,9 @@ module dpb_tb;
   localparam real APB_PERIOD = 5.0;
   localparam real SCAN_PERIOD = 10.0;
   localparam int ERROR_LIMIT = 25;
+  localparam int WAKE_LIMIT = 40;
+  localparam int SLOT_WAIT_LIMIT = 1;
+  localparam int MB_CYCLE_LIMIT = 240;
 
   // clocks, resets and test controls
   real         pclk_period = 1.0;
@@ -265,6 +268,12 @@ module dpb_tb;
   int     beat_count;
   bit     error_lines [bit [31:0]];
 
+  // fill completion to first response beat
+  longint fill_done_cycle [bit [31:0]];
+  longint last_response_end;
+  int     wake_count;
+  int     wake_worst;
+
   // collision statistics
   longint last_rec_end_cycle;
   int     last_rec_end_column;
@@ -360,6 +369,40 @@ module dpb_tb;
     traffic.mb_complete(head.tag, pclk_cycle);
   endfunction
 
+  // Time from the last fill that a response at the head waited for to its
+  // first beat. Once the line is in the cache the request is a hit, so the
+  // bound is the hit limit of 8 cycles plus the fill's crossing to pclk and
+  // its eight word writes, with margin (WAKE_LIMIT).
+  function automatic void check_wake(ref_expectation head);
+    longint last_fill;
+    int latency;
+    last_fill = -1;
+    for (int a = 0; a < head.alternatives; a++) begin
+      for (int j = 0; j < head.request.height; j++) begin
+        for (int i = 0; i < head.request.width; i++) begin
+          bit [31:0] line;
+          line = head.lines[a][j][i];
+          if (fill_done_cycle.exists(line) && fill_done_cycle[line] > head.accept_cycle
+              && fill_done_cycle[line] > last_fill) begin
+            last_fill = fill_done_cycle[line];
+          end
+        end
+      end
+    end
+    if (last_fill < 0 || last_response_end >= last_fill) begin
+      return;
+    end
+    latency = int'(head.first_valid_cycle - last_fill);
+    wake_count++;
+    if (latency > wake_worst) begin
+      wake_worst = latency;
+    end
+    if (latency > WAKE_LIMIT) begin
+      fail($sformatf("request id %02h: first beat %0d pclk cycles after its last fill completed, limit %0d",
+                     head.request.id, latency, WAKE_LIMIT));
+    end
+  endfunction
+
   // After a reset, a write may repeat a tile already written or carry a
   // tile of a cut macroblock; only data that some macroblock produced passes
   function automatic bit known_tile(bit [39:0] address, bit [511:0] data);
@@ -414,6 +457,7 @@ module dpb_tb;
     while (u_memory.read_log.size() > 0) begin
       read_record_t record;
       record = u_memory.read_log.pop_front();
+      fill_done_cycle[record.address[39:8]] = pclk_cycle;
       if (record.error) begin
         error_lines[record.address[39:8]] = 1;
       end
@@ -495,6 +539,7 @@ module dpb_tb;
     if (ref_rsp_valid === 1'b1 && model.outstanding.size() > 0 && model.outstanding[0].beats_seen == 0
         && model.outstanding[0].first_valid_cycle < 0) begin
       model.outstanding[0].first_valid_cycle = pclk_cycle;
+      check_wake(model.outstanding[0]);
     end
 
     // Check reference response beats
@@ -507,6 +552,7 @@ module dpb_tb;
       end
       if (head != null && ref_rsp_last) begin
         response_done(head);
+        last_response_end = pclk_cycle;
       end
     end
 
@@ -1075,6 +1121,8 @@ module dpb_tb;
     $display("[%0t] %s: %0d requests, %0d beats, %0d hit probes (worst %0d), %0d queued (mean %0d, worst %0d)",
              $realtime, test_name, request_count, beat_count, hit_count, hit_worst, queue_count,
              queue_count > 0 ? int'(queue_sum / queue_count) : 0, queue_worst);
+    $display("[%0t] %s: %0d responses timed from their last fill, worst %0d pclk cycles", $realtime, test_name,
+             wake_count, wake_worst);
     $display("[%0t] %s: AXI %0d reads, %0d writes, %0d read errors, %0d write errors, %0d reads beside open writes",
              $realtime, test_name, u_memory.reads_accepted, u_memory.writes_accepted, u_memory.read_errors,
              u_memory.write_errors, u_memory.read_write_overlaps);
@@ -1247,6 +1295,9 @@ module dpb_tb;
       span = traffic.mb_done_cycle[run_tags[run_tags.size() - 1]] - traffic.mb_done_cycle[run_tags[warm - 1]];
       $display("[%0t] %s: %0d macroblocks after warm-up in %0d pclk cycles", $realtime, test_name, measured, span);
       $display("FIGURE mb_cycles %0d", int'((span + measured / 2) / measured));
+      if (span > longint'(MB_CYCLE_LIMIT) * measured) begin
+        fail($sformatf("%0d macroblocks took %0d pclk cycles, more than %0d each", measured, span, MB_CYCLE_LIMIT));
+      end
     end else begin
       fail("workload did not finish enough macroblocks to measure mb_cycles");
     end
@@ -1718,6 +1769,38 @@ module dpb_tb;
     traffic.push_mixed_traffic(0, 2, 0, 4, 300, 1, 2);
     wait_north_idle(20000);
     settle_writes();
+
+    // First macroblock after a reset, into slot 0 and then into slot 3,
+    // which was the destination before the reset: cached lines of its
+    // slot are dropped, so they read the new pixels once slot 1 takes over
+    program_slot(3, traffic.make_slot(3, 12, 3, 1, 1, 0));
+    for (int variant = 0; variant < 2; variant++) begin
+      int slot;
+      int mb_x;
+      slot = variant == 0 ? 0 : 3;
+      mb_x = 5 + variant;
+      traffic.push_macroblock(3, 0, 2, 900 + variant, -1, 0, 0);
+      wait_north_idle(5000);
+      wait_writes(20000);
+      pclk_reset_assert();
+      wait_pclk(12);
+      pclk_reset_release();
+      for (int plane = 0; plane < 2; plane++) begin
+        traffic.push_reference(slot, 1'(plane), 16 * mb_x, 16, 16, 16, 0, -1);
+      end
+      wait_north_idle(5000);
+      traffic.push_macroblock(slot, mb_x, 1, 910 + variant, -1, 0, 0);
+      wait_north_idle(5000);
+      traffic.push_macroblock(1, 11, 2, 920 + variant, -1, 0, 0);
+      wait_north_idle(5000);
+      for (int plane = 0; plane < 2; plane++) begin
+        traffic.push_reference(slot, 1'(plane), 16 * mb_x, 16, 16, 16, 0, -1);
+        traffic.push_reference(slot, 1'(plane), 16 * mb_x - 5, 13, 16, 20, 0, -1);
+      end
+      wait_north_idle(5000);
+      settle_writes();
+      $display("[%0t] %s: first macroblock after a reset into slot %0d checked", $realtime, test_name, slot);
+    end
     probe_hits(4, 1, 2);
     wait_writes(20000);
     check_dram();
@@ -2073,6 +2156,69 @@ module dpb_tb;
       wait_north_idle(5000);
     end
     $display("[%0t] %s: hits behind misses in one set done", $realtime, test_name);
+
+    // Requests over six lines each, all waiting on slow fills
+    u_memory.read_latency_min = 60;
+    u_memory.read_latency_max = 80;
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        traffic.push_reference(5, 1'(k % 2), 64 * round + 16 * k + 9, 16 * round + 5, 16, 32, 0, -1);
+      end
+      wait_north_idle(5000);
+    end
+    $display("[%0t] %s: six-line requests on slow fills done", $realtime, test_name);
+
+    // Slot write while a request of that slot waits behind misses, then the
+    // same position again: a fill of the old frame must not hit afterwards
+    wait_writes(20000);
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int timing = 0; timing < 4; timing++) begin
+        slot_config_t old_frame;
+        slot_config_t new_frame;
+        bit [31:0] status;
+        int waits;
+        int polls;
+        int x;
+        old_frame = model.slots[slot].width_mbs == 0 ? traffic.make_slot(slot, 8, 3, 0, 0, 0) : model.slots[slot];
+        old_frame.luma_base = old_frame.luma_base + 26'h400;
+        old_frame.chroma_base = old_frame.chroma_base + 26'h400;
+        program_slot(slot, old_frame);
+        new_frame = old_frame;
+        new_frame.luma_base = new_frame.luma_base + 26'h200;
+        new_frame.chroma_base = new_frame.chroma_base + 26'h200;
+        apb_write(REG_SLOT + 12'(16 * slot), 32'(new_frame.luma_base), waits);
+        apb_write(REG_SLOT + 12'(16 * slot) + 12'h4, 32'(new_frame.chroma_base), waits);
+        apb_write(REG_SLOT + 12'(16 * slot) + 12'h8, 32'(new_frame.pitch), waits);
+
+        // Queue misses of slot 5 ahead of the request
+        for (int k = 0; k < 2 + timing; k++) begin
+          traffic.push_reference(5, 0, 16 * ((4 * slot + 4 * timing + k) % 64) + 4, 16 * (k % 8) + 2, 8, 4, 0, -1);
+        end
+        x = 16 * (slot % 4) + 3;
+        traffic.push_reference(slot, 1'(timing % 2), x, 5, 16, 8, 0, -1);
+        wait_pclk(4 * ((slot + 3 * timing) % 8));
+
+        // Commit the slot and ask again once it has reached pclk
+        slot_next[slot] = new_frame;
+        slot_in_flight[slot] = 1;
+        apb_write(REG_SLOT + 12'(16 * slot) + 12'hC, encode_format(new_frame), waits);
+        polls = 0;
+        do begin
+          apb_read(REG_STATUS, status);
+          polls++;
+        end while (status[0] && polls < 100);
+        if (status[0]) begin
+          fail($sformatf("SLOT_BUSY still set after the write of slot %0d", slot));
+        end
+        model.commit_slot(slot, new_frame);
+        slot_in_flight[slot] = 0;
+        traffic.push_reference(slot, 1'(timing % 2), x, 5, 16, 8, 0, -1);
+        wait_north_idle(10000);
+        traffic.push_reference(slot, 1'(timing % 2), x, 5, 16, 8, 0, -1);
+        wait_north_idle(10000);
+      end
+    end
+    $display("[%0t] %s: slot writes behind waiting requests done for every slot", $realtime, test_name);
     probe_hits(4, 2, 3);
     wait_writes(20000);
     check_dram();
@@ -2179,6 +2325,91 @@ module dpb_tb;
       traffic.push_reference(3 + k % 2, 1'(k % 2), 20 * k - 8, 3 * k, 16, 8, 0, -1);
     end
     wait_north_idle(10000);
+
+    // Back-to-back commits, to two slots and twice to one slot, with
+    // requests after each. The update crosses as a level handshake through
+    // two synchronizer flops each way, and at 1 GHz the pclk half takes less
+    // than one apb_clk period, so the second write waits exactly one cycle
+    // (SLOT_WAIT_LIMIT).
+    for (int slot = 6; slot < 14; slot++) begin
+      program_slot(slot, traffic.make_slot(slot, 12, 2, 1, 0, 1));
+    end
+    for (int trial = 0; trial < 4; trial++) begin
+      slot_config_t first;
+      slot_config_t second;
+      int first_slot;
+      int second_slot;
+      first_slot = 6 + trial;
+      second_slot = trial % 2 ? first_slot : first_slot + 4;
+      first = traffic.make_slot(first_slot, 8, 3, trial >= 2, trial % 2, 0);
+      second = traffic.make_slot(second_slot, 9, 4, trial >= 2, trial % 2, 0);
+      apb_write(REG_SLOT + 12'(16 * first_slot), 32'(first.luma_base), waits);
+      apb_write(REG_SLOT + 12'(16 * first_slot) + 12'h4, 32'(first.chroma_base), waits);
+      apb_write(REG_SLOT + 12'(16 * first_slot) + 12'h8, 32'(first.pitch), waits);
+      if (second_slot != first_slot) begin
+        apb_write(REG_SLOT + 12'(16 * second_slot), 32'(second.luma_base), waits);
+        apb_write(REG_SLOT + 12'(16 * second_slot) + 12'h4, 32'(second.chroma_base), waits);
+        apb_write(REG_SLOT + 12'(16 * second_slot) + 12'h8, 32'(second.pitch), waits);
+      end else begin
+        second.luma_base = first.luma_base;
+        second.chroma_base = first.chroma_base;
+        second.pitch = first.pitch;
+      end
+
+      // Commit the first slot with requests right behind it
+      slot_next[first_slot] = first;
+      slot_in_flight[first_slot] = 1;
+      apb_write(REG_SLOT + 12'(16 * first_slot) + 12'hC, encode_format(first), waits);
+      if (waits != 0) begin
+        fail($sformatf("SLOT_FORMAT write of slot %0d with SLOT_BUSY clear waited %0d cycles", first_slot, waits));
+      end
+      for (int plane = 0; plane < 2; plane++) begin
+        traffic.push_reference(first_slot, 1'(plane), 16 * 8 - 6, 2, 16, 6, 0, -1);
+      end
+
+      // Commit the second at once: it waits for the first update
+      if (trial == 0) begin
+        apb_read(REG_STATUS, value);
+        if (!value[0]) begin
+          fail($sformatf("STATUS %08h right after a SLOT_FORMAT write, SLOT_BUSY clear", value));
+        end
+      end else begin
+        apb_write(REG_SLOT + 12'(16 * second_slot) + 12'hC, encode_format(second), waits);
+        $display("[%0t] %s: SLOT_FORMAT of slot %0d right after slot %0d waited %0d cycles", $realtime, test_name,
+                 second_slot, first_slot, waits);
+        if (waits < 1 || waits > SLOT_WAIT_LIMIT) begin
+          fail($sformatf("SLOT_FORMAT write right after another waited %0d cycles, expected 1 to %0d", waits,
+                         SLOT_WAIT_LIMIT));
+        end
+        model.commit_slot(first_slot, first);
+        slot_in_flight[first_slot] = 0;
+        slot_next[second_slot] = second;
+        slot_in_flight[second_slot] = 1;
+        apb_read(REG_STATUS, value);
+        if (!value[0]) begin
+          fail($sformatf("STATUS %08h right after the second SLOT_FORMAT write, SLOT_BUSY clear", value));
+        end
+        for (int plane = 0; plane < 2; plane++) begin
+          traffic.push_reference(first_slot, 1'(plane), 16 * 8 - 6, 2, 16, 6, 0, -1);
+          traffic.push_reference(second_slot, 1'(plane), 16 * 8 - 6, 3, 16, 6, 0, -1);
+        end
+      end
+      do begin
+        apb_read(REG_STATUS, value);
+      end while (value[0]);
+      model.commit_slot(first_slot, first);
+      slot_in_flight[first_slot] = 0;
+      if (trial != 0) begin
+        model.commit_slot(second_slot, second);
+        slot_in_flight[second_slot] = 0;
+      end
+      for (int plane = 0; plane < 2; plane++) begin
+        traffic.push_reference(first_slot, 1'(plane), 16 * 8 - 6, 2, 16, 6, 0, -1);
+        traffic.push_reference(second_slot, 1'(plane), 16 * 9 - 6, 3, 16, 6, 0, -1);
+      end
+      wait_north_idle(10000);
+    end
+    $display("[%0t] %s: back-to-back slot commits with requests checked", $realtime, test_name);
 
     // FLUSH: lines cached, DRAM changed behind the block, flush, read again
     for (int k = 0; k < 8; k++) begin
