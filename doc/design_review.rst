@@ -6,21 +6,28 @@ was reviewed again once it was written. Each review worked concrete cases
 through the documents and kept only faults that it could show with a failing
 case. Findings of the architecture review are numbered DR, those of the
 specification review PR. Every finding is fixed in "Malachite-DPB
-specification" or "Malachite-DPB interface".
+specification" or "Malachite-DPB interface". Faults found later by the
+testbench, the models, the checks and the first layout runs are numbered IM,
+with the run that found them.
 
-The last column names the bench run (``+test=NAME``), model, simulation or
-flow run that covers the case. It does not say that the case passes. Results
-are entered as those runs are done.
+The column "Covered by" names the bench run (``+test=NAME``), model,
+simulation or flow run that covers the case, and the last column gives its
+result. Bench results are those of the sign-off bench check on the RTL of
+commit 5804419, model results those of ``make model``, and layout results
+those of run P3 unless the row says otherwise. The clock tree, routing,
+sign-off timing, the IR analysis and the insertion and skew scripts have not
+been run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 7 31 22
+   :widths: 6 28 7 25 16 18
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - DR-1
      - A 13x13 luma reference at 10 bits and x offset 7, with a line stored
        as 2x2 tiles, needs two words of one macro for one row. An MB then
@@ -30,6 +37,7 @@ are entered as those runs are done.
        word holds one line row (two at 8 bits). The fill path gathers the
        whole line from one 8-beat burst and writes whole words.
      - ``workload``, ``fmt420_8``
+     - pass, ``mb_cycles`` 229
    * - DR-2
      - MB column 0 with luma vector x = -20 fetches x = -22 to -10, which
        maps to line columns -2 and -1, outside the plane. x = 4100 fails at
@@ -38,6 +46,7 @@ are entered as those runs are done.
      - ``ref_front`` clamps line columns as well as rows and passes the
        border offsets to ``ref_align``, which replicates the border sample.
      - ``edges``
+     - pass
    * - DR-3
      - A fill is issued, ``pclk`` is reset, a new miss reuses the fill slot,
        and the old R data is written as the new line. A flush of the FIFO
@@ -48,6 +57,7 @@ are entered as those runs are done.
        discarded, issued writes completed to B) before ``pclk`` runs again.
        After an ``mclk`` reset the pixel side issues its fills again.
      - ``reset_pclk``, ``reset_mclk``, ``axi_random``, ``dpb_messages``
+     - pass, model without error
    * - DR-4
      - ``scan_en`` rises late after a ``scan_clk`` edge. A PLL-side
        synchronizer opens the ``scan_clk`` path while ``scan_clk`` is high,
@@ -59,6 +69,9 @@ are entered as those runs are done.
        asynchronously. (The ``scan_clk`` side was changed again by PR-3.)
      - ``scripts/occ_sim.sh`` on RTL and netlist, ``scan_en`` at both ends
        of its budget
+     - RTL: pass, 10 ``pclk`` and 10 ``mclk`` captures. The simulation
+       fails on a falling-edge scan enable and on a one-pulse window.
+       Netlist: not yet run
    * - DR-5
      - A request for slot 3 waits on a fill. Slot 3 is rewritten and the
        fill dropped, so the in-order response port stalls for good. A miss
@@ -69,6 +82,7 @@ are entered as those runs are done.
        Each slot has a generation in every tag and fill. A stale fill
        serves the requests waiting on it and is not installed.
      - ``slot_reprogram``, ``dpb_cache_pipeline``
+     - pass, model without error
    * - DR-6
      - A rising-edge flop followed by a falling-edge flop in one chain: the
        second takes the first one's new bit in the same cycle, so the chain
@@ -79,6 +93,9 @@ are entered as those runs are done.
        ``scan_en`` is timed against the falling edge of ``scan_clk``.
      - scan shift simulation through every chain,
        ``scripts/check_floorplan.py`` (chain order and domains)
+     - simulation: all 24 chains flushed at their exact lengths, on a trial
+       stitch at 16 window entries. Floorplan check: pass, but P3 has no
+       chains, so their order is not judged
    * - DR-7
      - The OCC (69 ps in LVT), a 100 ps trunk and one tree of five or six
        levels over the whole core (about 260 ps) give about 430 ps of
@@ -88,6 +105,7 @@ are entered as those runs are done.
        about three levels below each, SLVT clock cells, budgets of 390 ps
        and 300 ps, insertion measured from the first placed design.
      - own insertion script on the placed and routed design
+     - not yet run. Trial tree of P3: 284 to 352 ps (estimate)
    * - DR-8
      - An MB enters ``wb_fifo`` as 8 luma then 8 chroma tiles. The scheduler
        sends a chroma burst first, and the W data at the FIFO head (luma
@@ -96,6 +114,7 @@ are entered as those runs are done.
      - A write entry holds its FIFO index and W data is read by that index.
        Entries are freed in order.
      - ``axi_random``, ``backpressure``, ``hazards``, ``dpb_messages``
+     - pass, model without error
    * - DR-9
      - A pan at 4:2:2 and 10 bits brings 14 new lines per MB. All 112 fill
        writes go to the macro of one column parity, which also serves 140
@@ -105,6 +124,7 @@ are entered as those runs are done.
        so a fill writes four words into each macro. The workload contains
        such a pan.
      - ``workload`` (``mb_cycles``)
+     - pass, 229 of 240 cycles
    * - DR-10
      - Responses leave in order, so a hit accepted one cycle after a 13-row
        hit waits 13 cycles, and one behind a miss waits far longer. Correct
@@ -113,6 +133,8 @@ are entered as those runs are done.
      - ``hit_cycles`` counts only hits accepted with no older response
        pending. Queueing is reported apart.
      - every bench run with hits (``hit_cycles``), ``workload``
+     - ``hit_cycles`` 8 in every run with hits, ``queue_cycles`` 131 on
+       average
    * - DR-11
      - With the tree built below the trunk's taps, gated branches are not
        balanced and unlisted gated nets get no tree. 72 gates gave 84 ps of
@@ -121,6 +143,8 @@ are entered as those runs are done.
      - Gates at the leaves, every gated net listed, gated branches balanced
        by buffers before repair, a 40 ps target counting macro clock pins.
      - own skew script on the placed and routed design
+     - not yet run. Trial tree of P3: 68 ps on ``pclk``, 50 ps on ``mclk``
+       (estimates)
    * - DR-12
      - Two bits of one write pointer take 1.00 ns and 0.05 ns. With 80 ps of
        launch skew and 80 ps of skew at the synchronizers they arrive up to
@@ -130,6 +154,7 @@ are entered as those runs are done.
      - Multi-bit Gray and handshake crossings launched on ``pclk`` are
        bounded at 0.8 ns, others at 1.0 ns.
      - placement timing report (crossing paths)
+     - no failing path in P3 (TNS 0 on every clock). Sign-off: not yet run
    * - DR-13
      - The macro row is 292.75 um wide in a core of about 295 um. With
        somewhat fewer cells than estimated the core becomes narrower than
@@ -142,6 +167,8 @@ are entered as those runs are done.
        floorplan is redesigned.
      - ``scripts/check_floorplan.py``, global routing overflow of the
        placement run
+     - floorplan check: pass, 45.4 um to spare beside the row. Global
+       routing: not yet run
    * - PR-1
      - Bank bits XORed with the MB row: a 4:2:0 8-bit chroma line block
        holds the chroma of two MB rows, which got different XOR values, so
@@ -151,6 +178,7 @@ are entered as those runs are done.
      - Address bits 13:10 are XORed with the low bits of the line-block row
        and column, in one address function that fills and writes share.
      - ``fmt420_8``, ``workload``
+     - pass
    * - PR-2
      - With one read ID per window entry, the NoC may interleave the R
        beats of two fills. The fill path, which gathers whole lines, then
@@ -159,6 +187,7 @@ are entered as those runs are done.
      - Every fill uses one ARID, so lines return whole and in request
        order.
      - ``axi_random``, ``dpb_messages``
+     - pass, model without error
    * - PR-3
      - The OCC's ``scan_clk`` side was enabled by a falling-edge flop. When
        ``scan_en`` fell, one more ``scan_clk`` pulse passed before capture,
@@ -167,6 +196,7 @@ are entered as those runs are done.
      - A latch-based clock gate on ``scan_clk`` whose latch follows
        ``scan_en`` while ``scan_clk`` is low.
      - ``scripts/occ_sim.sh``
+     - pass on RTL, fails on a falling-edge scan enable
    * - PR-4
      - An ``mclk`` reset while tiles wait for B: entries freed once sent were
        gone, so accepted writes lost in the reset were never written.
@@ -175,6 +205,7 @@ are entered as those runs are done.
        memory side reloads its pointers from the pixel side's frozen copy and
        writes every unfreed tile again.
      - ``reset_mclk``, ``dpb_messages``
+     - pass, model without error
    * - PR-5
      - A fill for a line block is issued while a tile of it, accepted
        earlier, still sits in the write-back FIFO, out of the window's
@@ -186,6 +217,7 @@ are entered as those runs are done.
        lines are invalidated when macroblocks start to be written into it.
      - ``hazards``, ``slot_reprogram``, ``dpb_messages``,
        ``dpb_cache_pipeline``
+     - pass, both models without error
    * - PR-6
      - Reconstructed pixels carried a macroblock position but no destination
        slot, so the write-back could neither form the frame's address nor
@@ -194,3 +226,53 @@ are entered as those runs are done.
      - ``rec_slot`` on the port, equal on every beat of a macroblock. The
        slot entry is taken at the macroblock's first beat.
      - ``slot_reprogram``, ``workload``
+     - pass
+   * - IM-1
+     - Placement timing of run P1: ``scan_clk`` reached the APB registers
+       in ``func`` (``apb_clk`` WNS -1,683.6 ps). Synthesis had mapped the
+       APB clock mux to an AND-OR with a consensus term of both clocks,
+       which case analysis on ``test_mode`` does not cut.
+     - high
+     - The mux is built from kit cells, an inverter and an AO22, inside
+       its wrapper (commit 5804419).
+     - placement timing report
+     - pass, ``apb_clk`` WNS +653.6 ps
+   * - IM-2
+     - Four-state reset check: ``axi_awid``, ``axi_wlast`` and
+       ``dbk_rsp_last`` were unknown after reset.
+     - medium
+     - These registers are reset (commit 30d943e).
+     - four-state reset check (``tools/xcheck.sh``)
+     - pass, 0 unknown samples in 800
+   * - IM-3
+     - Bench run ``reset_apb``: an APB access completed while ``apb_rst_n``
+       was asserted, and an access held across the reset returned zero
+       after it.
+     - high
+     - ``pready`` resets low, and read data is taken again while an access
+       phase waits (commit d493c56).
+     - ``reset_apb``
+     - pass
+   * - IM-4
+     - First synthesis: 25,051 flops (``pclk`` 17,445, ``mclk`` 6,074,
+       ``apb_clk`` 1,534) need at least 20 chains of 1,400 flops without
+       mixing domains. The planned 16 chains cannot hold them.
+     - high
+     - 24 chains (``SCAN_CHAINS`` 24, ``scan_in[23:0]``,
+       ``scan_out[23:0]``, commit 30d943e). The stitch gives each spare
+       chain to the domain whose chains are longest.
+     - scan shift simulation, floorplan check
+     - simulation: all 24 chains flushed, on a trial stitch at 16 window
+       entries. Floorplan check of a stitched placement: not yet run
+   * - IM-5
+     - Message model: an ``mclk`` reset after two writes to one tile had
+       their B, then a ``pclk`` reset during the rewrite. The memory side
+       drops unissued writes on a ``pclk`` reset, so memory can hold a
+       tile older than an acknowledged write.
+     - high
+     - Tiles being written again after an ``mclk`` reset must complete
+       through a later ``pclk`` reset ("Malachite-DPB interface", section
+       "Resets"). The model holds this rule, and the RTL does not yet.
+     - ``dpb_messages``, a directed bench run of the same case
+     - open. Model without error with the rule. No bench run covers the
+       case yet

@@ -2,11 +2,27 @@ Malachite-DPB integration
 =========================
 
 ``dpb`` is a flat hard block in ASAP7 with one decode pipe's decoded-picture
-buffer. You place one per pipe. Its outline is a rectangle of 1.6:1, planned
-at about 297.7 x 186.1 um and fixed at RTL freeze. It uses M1 to M7 and
-nothing above M7. Port behaviour and registers are specified in
-"Malachite-DPB interface", and the sizes on this page are derived in
+buffer. You place one per pipe. Its outline is a rectangle of 1.6:1 and
+uses M1 to M7, nothing above M7. The outline follows the synthesized cell
+area until RTL freeze fixes it. Port behaviour and registers are specified
+in "Malachite-DPB interface", and the sizes on this page are derived in
 "Malachite-DPB specification", section "Floorplan".
+
+.. list-table:: Outline of run P3
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 340.31 x 212.49 um (1.602:1)
+   * - Core
+     - 338.15 x 210.33 um, 1.08 um inside the die on every side
+   * - Utilization
+     - 53.0% at the floorplan, 54.2% after placement
+   * - Cells
+     - 113,533 placed, 17,739 um2, 4.9% SLVT
+   * - Macros
+     - 10, 20,815 um2
 
 Keep-out
 --------
@@ -14,8 +30,8 @@ Keep-out
 The south-east corner of the outline holds a 40 x 40 um keep-out for the
 decoder's two PLLs. The block has no cell, wire, via or power strap there on
 any layer, and its LEF has no obstruction there, so you can place both PLLs
-inside the block's outline. Both PLL outputs connect on the keep-out's west
-side.
+inside the block's outline. Both PLL outputs connect to the ``pclk`` and
+``mclk`` pins on the south edge, just west of the keep-out.
 
 Ports
 -----
@@ -38,29 +54,32 @@ Ports
      - ``mclk``
      - 625 ps
      - 686
-   * - West, north part
+   * - West, north of the macro row
      - ``apb_`` (with ``apb_irq``), ``apb_clk``, ``apb_rst_n``,
-       ``pclk_rst_n``, scan ports of the ``pclk`` and APB chains
-     - ``apb_clk``, ``scan_clk``
+       ``pclk_rst_n``
+     - ``apb_clk``
      - 2.5 ns
-     - planned
-   * - West, south part
-     - ``scan_clk``, ``test_mode``, ``scan_en``, ``mclk_rst_n``, scan ports
-       of the ``mclk`` chains
+     - 85
+   * - West, south of the macro row
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``mclk_rst_n``,
+       ``scan_in[23:0]``, ``scan_out[23:0]``
      - ``scan_clk``
      - 2.5 ns
-     - planned
-   * - Keep-out west side
+     - 52
+   * - South, within 10 um west of the keep-out
      - ``pclk``, ``mclk``
      -
      -
      - 2
 
-The west edge has 121 pins in all. Its middle is blocked by the macro row.
-The planned pin spans along the north edge, measured from the west edge of
-the outline, are about 1 to 69 um for ``ref_``, 69 to 137 um for ``ngb_``,
-137 to 194 um for ``rec_`` and 194 to 297 um for ``dbk_``. North pins are on
-M5 and M7, south pins on M5, west pins on M4.
+The west edge has 137 pins in all. Its middle, from 65.9 to 149.9 um above
+the south edge of the outline, is blocked by the macro row. Measured from
+the west edge of the outline, the north pins span 2.0 to 79.3 um for
+``ref_``, 79.3 to 156.3 um for ``ngb_``, 156.3 to 221.3 um for ``rec_`` and
+221.3 to 338.3 um for ``dbk_``. The AXI pins span 2.0 to 289.3 um of the
+south edge, and ``pclk`` and ``mclk`` are at 291.4 um, about 9 um west of
+the keep-out. North and south pins are on M5, west pins on M4. These are the
+positions of run P3, and they scale with the outline until RTL freeze.
 
 Each budget is the share of the cycle that lies outside the block, given
 as input and output delay in the block's constraints and counted from the
@@ -82,17 +101,17 @@ Clocks
      - Frequency
      - Source
      - Pin
-     - Insertion inside the block (planned)
+     - Insertion inside the block (planned, trial tree of run P3)
    * - ``pclk``
      - 1.0 GHz
      - PLL A
-     - keep-out west side, M6
-     - 390 ps, at most 420 ps
+     - south edge next to the keep-out, M5
+     - 390 ps, 284 to 352 ps, at most 420 ps
    * - ``mclk``
      - 800 MHz
      - PLL B
-     - keep-out west side, M6
-     - 300 ps, at most 420 ps
+     - south edge next to the keep-out, M5
+     - 300 ps, 238 to 288 ps, at most 420 ps
    * - ``apb_clk``
      - 200 MHz
      - control fabric
@@ -107,7 +126,8 @@ Clocks
 The four clocks are asynchronous to each other. The PLL outputs go straight
 to the pins. Each passes through the block's own OCC, so do not add a clock
 gate or mux between PLL and pin. The insertion figures run from the pin to
-the flops, OCC included.
+the flops, OCC included. The trial figures come from the placer's trial tree
+and are estimates, since the clock tree has not been built yet.
 
 Resets
 ------
@@ -130,16 +150,34 @@ Test
 ----
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation, and
-``scan_out`` is then 0. The block has 24 scan chains (``scan_in[23:0]``,
-``scan_out[23:0]``), each of one clock domain and at most 1,400 flops.
+``scan_out`` is then 0. The block has 24 scan chains, each of one clock
+domain and at most 1,400 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Domain
+     - Flops per chain
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``pclk``
+     - about 1,090
+   * - ``scan_in[21:16]``, ``scan_out[21:16]``
+     - ``mclk``
+     - about 940
+   * - ``scan_in[23:22]``, ``scan_out[23:22]``
+     - ``apb_clk``
+     - about 764
+
 Sequencing of the test controls is in "Malachite-DPB OCC programming".
 
 Power
 -----
 
-The supplies are VDD and VSS, with pins on M7 only. A VDD and VSS pair of
-0.576 um stripes repeats every 25.92 um across the width, running the full
-height except above the keep-out, where the stripes stop at its north edge.
+The supplies are VDD and VSS, with pins on M7 only. In run P3 a VDD and VSS
+pair of 0.544 um stripes, 0.672 um apart, repeats every 21.6 um across the
+width, 16 pairs in all, running the full height except above the keep-out,
+where the stripes stop at its north edge.
 Connect your grid to every stripe from above. The block's static IR analysis
 takes its sources on these pins and holds the drop inside the block to 3% of
 the supply, so your grid above M7 needs its own share of the chip's budget.
@@ -184,7 +222,9 @@ every timing view is an estimate on that basis.
 Not yet delivered
 -----------------
 
-None of the views above exists yet. The ports, registers and behaviour are
-fixed in "Malachite-DPB interface", and the outline, pins, power grid and
-clock figures on this page are planned until the first placed design measures
-them. The block is not signed off.
+None of the views above exists yet, because the flow ends at placement. The
+ports, registers and behaviour are fixed in "Malachite-DPB interface". The
+outline, pins and supply stripes on this page are those of run P3 and change
+with the outline until RTL freeze. The insertion figures are planned or
+trial estimates, and the power figures are planned. The block is not signed
+off.

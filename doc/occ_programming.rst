@@ -55,11 +55,11 @@ Pins and timing
    * - ``scan_en``
      - Change it only while ``scan_clk`` is low, between 0 and 2.5 ns after
        a falling edge of ``scan_clk``.
-   * - ``scan_in[15:0]``
+   * - ``scan_in[23:0]``
      - Change it between 0 and 2.5 ns after a rising edge of ``scan_clk``.
        A falling-edge flop at the head of a chain takes it at the following
        falling edge, a rising-edge flop at the next rising edge.
-   * - ``scan_out[15:0]``
+   * - ``scan_out[23:0]``
      - Changes after a rising edge of ``scan_clk`` and is valid from 7.5 ns
        after it until the next rising edge. Strobe it in that window.
    * - ``pclk_rst_n``, ``mclk_rst_n``, ``apb_rst_n``
@@ -151,27 +151,35 @@ contents are not reset by any pin.
 Chains
 ------
 
-The 16 chains never mix clock domains. The planned split, which the first
-synthesis fixes, is:
+The block has 24 chains, each of one clock domain and at most 1,400 flops.
+``scan_in[k]`` and ``scan_out[k]`` are the head and tail of chain ``k``.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Domain
-     - Flops per chain (planned)
+     - Flops per chain
      - Head
-   * - 0 to 9
+   * - 0 to 15
      - ``pclk``
-     - about 1,050
-     - about 210 falling-edge flops, then rising-edge flops
-   * - 10 to 13
+     - about 1,090
+     - the falling-edge flops of the chain's own part of the layout, then
+       rising-edge flops
+   * - 16 to 21
      - ``mclk``
-     - about 775
-     - chain 10 starts with 16 falling-edge flops
-   * - 14, 15
+     - about 940
+     - the same, 16 falling-edge flops in all
+   * - 22, 23
      - ``apb_clk``
-     - about 700
+     - about 764
      - rising-edge flops only
 
-Every chain ends in a rising-edge flop and holds at most 1,400 flops.
+Every chain ends in a rising-edge flop, never in the first stage of a
+synchronizer. A load takes as many ``scan_clk`` cycles as the longest chain
+holds flops. The lengths above follow from the flop counts of the current
+synthesis. A trial stitch of the earlier, larger netlist gave chains of
+1,089 or 1,090, 1,010 or 1,011 and 764 flops, and the scan shift simulation
+flushed all 24 chains at exactly those lengths. The exact length of each
+chain is in the chain list that the flow writes with the netlist, and the
+pattern generator must use those lengths.
