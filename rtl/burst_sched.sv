@@ -14,6 +14,7 @@ module burst_sched
   input  logic [39:6]         wb_tile_addr,
   input  logic [4:0]          wb_tile_index,
   input  logic [7:0]          wb_tile_count,
+  input  logic                wb_rewrite_busy,
   output logic                wb_free_valid,
   output logic [4:0]          wb_free_index,
 
@@ -40,6 +41,8 @@ module burst_sched
   localparam int RUN_LIMIT = 8;
 
   logic                issue_enable;
+  logic                tile_enable;
+  logic                stage_keep;
 
   logic                fill_valid;
   logic [39:8]         fill_addr;
@@ -52,6 +55,7 @@ module burst_sched
   logic                stage_write;
   logic [39:6]         stage_addr;
   logic [4:0]          stage_fifo_index;
+  logic                stage_rewrite;
   logic                stage_open;
   logic                stage_hit;
   logic                prefer_tile;
@@ -59,6 +63,7 @@ module burst_sched
   logic [ENTRIES-1:0]  valid;
   logic [ENTRIES-1:0]  write;
   logic [ENTRIES-1:0]  issued;
+  logic [ENTRIES-1:0]  rewrite;
   logic [ENTRIES-1:0]  hit;
   logic [39:6]         addr [ENTRIES];
   logic [4:0]          fifo_index [ENTRIES];
@@ -127,22 +132,30 @@ module burst_sched
     end
   end
 
-  // Take a tile or a fill into the admission stage, alternating when both wait
+  // Take a tile or a fill into the admission stage, alternating when both wait.
+  // DRAIN still takes the tiles written again after an mclk restart, since
+  // an older copy of one of them may be in memory already.
+  assign tile_enable = issue_enable || (m_drain && wb_rewrite_busy);
+  assign stage_keep = issue_enable || (m_drain && stage_rewrite);
   assign stage_open = !stage_valid || allocate;
-  assign wb_tile_take = issue_enable && stage_open && wb_tile_valid && (prefer_tile || !fill_due);
+  assign wb_tile_take = tile_enable && stage_open && wb_tile_valid && (prefer_tile || !fill_due);
   assign fill_take = issue_enable && stage_open && fill_due && !wb_tile_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
+      stage_rewrite <= 1'b0;
       prefer_tile <= 1'b1;
-    end else if (!issue_enable) begin
-      stage_valid <= 1'b0;
     end else begin
       if (wb_tile_take || fill_take) begin
         stage_valid <= 1'b1;
-      end else if (allocate) begin
+      end else if (allocate || !stage_keep) begin
         stage_valid <= 1'b0;
+      end
+      if (wb_tile_take) begin
+        stage_rewrite <= wb_rewrite_busy;
+      end else if (fill_take) begin
+        stage_rewrite <= 1'b0;
       end
       if (wb_tile_take) begin
         prefer_tile <= 1'b0;
@@ -167,7 +180,7 @@ module burst_sched
   // Find the lowest free entry
   assign free = ~valid;
   assign free_slot = free & (~free + 1'b1);
-  assign allocate = issue_enable && stage_valid && |free;
+  assign allocate = stage_keep && stage_valid && |free;
 
   // Compare the new entry with every write in the window.
   // A read waits for older writes to its line block, a write for older
@@ -195,20 +208,22 @@ module burst_sched
     end
   end
 
-  // Allocate, issue, drop and retire entries
+  // Allocate, issue, drop and retire entries. DRAIN keeps rewrites.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
       issued <= '0;
+      rewrite <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (allocate && free_slot[i]) begin
           valid[i] <= 1'b1;
           issued[i] <= 1'b0;
+          rewrite[i] <= stage_rewrite;
         end else if (pick[i]) begin
           valid[i] <= write[i];
           issued[i] <= 1'b1;
-        end else if (m_drain && !issued[i]) begin
+        end else if (m_drain && !issued[i] && !rewrite[i]) begin
           valid[i] <= 1'b0;
         end else if (response_hit[i]) begin
           valid[i] <= 1'b0;
@@ -288,7 +303,7 @@ module burst_sched
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !issue_enable) begin
+    if (!rst_n || !(issue_enable || m_drain)) begin
       class_starved <= '0;
       class_hit <= '0;
       class_preferred <= '0;
@@ -308,7 +323,9 @@ module burst_sched
 
   always_comb begin
     gate = ((write & {ENTRIES{write_ok}}) | (~write & {ENTRIES{read_ok}})) & ~grant;
-    if (!issue_enable) begin
+    if (m_drain) begin
+      gate = gate & rewrite;
+    end else if (!issue_enable) begin
       gate = '0;
     end
     if (|(class_starved & gate)) begin
@@ -394,7 +411,7 @@ module burst_sched
     if (!rst_n) begin
       window_busy <= 1'b0;
     end else begin
-      window_busy <= |valid || grant_valid || stage_valid;
+      window_busy <= |valid || grant_valid || stage_valid || wb_rewrite_busy;
     end
   end
 

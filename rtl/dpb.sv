@@ -389,6 +389,7 @@ module dpb
   logic [39:6]  wb_tile_addr;
   logic [4:0]   wb_tile_index;
   logic [7:0]   wb_tile_count;
+  logic         wb_rewrite_busy;
   logic         wb_free_valid;
   logic [4:0]   wb_free_index;
   logic         wb_read_enable;
@@ -414,6 +415,7 @@ module dpb
     .wb_tile_addr   (wb_tile_addr),
     .wb_tile_index  (wb_tile_index),
     .wb_tile_count  (wb_tile_count),
+    .wb_rewrite_busy(wb_rewrite_busy),
     .wb_free_valid  (wb_free_valid),
     .wb_free_index  (wb_free_index),
     .wb_read_enable (wb_read_enable),
@@ -443,6 +445,7 @@ module dpb
     .wb_tile_addr    (wb_tile_addr),
     .wb_tile_index   (wb_tile_index),
     .wb_tile_count   (wb_tile_count),
+    .wb_rewrite_busy (wb_rewrite_busy),
     .wb_free_valid   (wb_free_valid),
     .wb_free_index   (wb_free_index),
     .wb_read_enable  (wb_read_enable),

@@ -25,6 +25,7 @@ module mem_side
   input  logic [39:6]           wb_tile_addr,
   input  logic [4:0]            wb_tile_index,
   input  logic [7:0]            wb_tile_count,
+  input  logic                  wb_rewrite_busy,
   output logic                  wb_free_valid,
   output logic [4:0]            wb_free_index,
   output logic                  wb_read_enable,
@@ -88,6 +89,7 @@ module mem_side
     .wb_tile_addr     (wb_tile_addr),
     .wb_tile_index    (wb_tile_index),
     .wb_tile_count    (wb_tile_count),
+    .wb_rewrite_busy  (wb_rewrite_busy),
     .wb_free_valid    (wb_free_valid),
     .wb_free_index    (wb_free_index),
     .fill_req_valid   (fill_req_valid),
@@ -162,7 +164,8 @@ module mem_side
     .axi_wr_err_event (axi_wr_err_event)
   );
 
-  // Signal the end of the drain once nothing issued is outstanding
+  // Signal the end of the drain once nothing issued is outstanding and no
+  // rewrite is left
   always_ff @(posedge mclk) begin
     if (!mclk_rst_n) begin
       m_drain_done <= 1'b0;

@@ -22,6 +22,7 @@ module wb_fifo
   output logic [39:6]  wb_tile_addr,
   output logic [4:0]   wb_tile_index,
   output logic [7:0]   wb_tile_count,
+  output logic         wb_rewrite_busy,
   input  logic         wb_free_valid,
   input  logic [4:0]   wb_free_index,
   input  logic         wb_read_enable,
@@ -65,6 +66,9 @@ module wb_fifo
   logic [7:0]   memory_write_count;
   logic [7:0]   copy_sync_gray;
   logic [7:0]   admit_count;
+  logic [7:0]   rewrite_end;
+  logic         rewrite_left;
+  logic         offered_rewrite;
   logic [7:0]   free_count;
   logic [7:0]   free_gray;
   logic [WB_TILES-1:0] done;
@@ -213,9 +217,14 @@ module wb_fifo
     end
   end
 
-  assign offer = m_run && (!wb_tile_valid || wb_tile_take) && admit_count != memory_write_count;
+  // Offer new tiles in RUN only, and the tiles written again after an mclk
+  // restart also in DRAIN. A pixel-side reset during that rewrite must not
+  // drop a newer copy of a tile whose older copy is written again.
+  assign offer = (!wb_tile_valid || wb_tile_take)
+                 && ((m_run && admit_count != memory_write_count) || (!m_hold && rewrite_left));
 
-  // Offer the next tile to the scheduler
+  // Offer the next tile to the scheduler. Withdraw a new tile when RUN ends,
+  // because the scheduler can take it in the load cycle of the next RUN.
   always_ff @(posedge mclk) begin
     if (!mclk_rst_n) begin
       wb_tile_valid <= 1'b0;
@@ -234,11 +243,34 @@ module wb_fifo
       end
       if (offer) begin
         wb_tile_valid <= 1'b1;
-      end else if (wb_tile_take) begin
+      end else if (wb_tile_take || (!m_run && !offered_rewrite)) begin
         wb_tile_valid <= 1'b0;
       end
     end
   end
+
+  // Mark the tiles up to the write pointer at the load as a rewrite
+  always_ff @(posedge mclk) begin
+    if (!mclk_rst_n) begin
+      rewrite_left <= 1'b0;
+      rewrite_end <= 8'd0;
+    end else if (m_load) begin
+      rewrite_left <= copy_sync_gray != to_gray(memory_write_count);
+      rewrite_end <= memory_write_count;
+    end else if (offer && admit_count + 8'd1 == rewrite_end) begin
+      rewrite_left <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (!mclk_rst_n) begin
+      offered_rewrite <= 1'b0;
+    end else if (offer) begin
+      offered_rewrite <= rewrite_left;
+    end
+  end
+
+  assign wb_rewrite_busy = rewrite_left || (wb_tile_valid && offered_rewrite);
 
   // Read the descriptor as qualified data, stable while mclk owns the entry
   always_ff @(posedge mclk) begin
