@@ -14,11 +14,20 @@ endef
 # The three reset ports have no input delay by design: a maximum delay bounds them.
 ALLOWED_MESSAGES = 'STA-9760:3 input port(s) missing set_input_delay'
 
-# Layout stage: script, log, checks that end it
+# From the clock tree on, the stages time SS and FF together. The FF views
+# of four RVT XOR and XNOR cells lack an arc group of the SS ones, which the
+# timer then passes by. Port delays refer to the built tree, so inputs that
+# drive nothing count as unconstrained endpoints, and the flow's own check
+# passes over them. Checks that name no corner take the first, SS. The
+# technology LEF's density rules on M5 and Pad give the router no step, so it
+# reports them and leaves density to the deck.
+TREE_MESSAGES = --allow STA-1122 --allow STA-9764 --allow STA-1556 --allow DRT-9890
+
+# Layout stage: script, log, checks that end it, messages let pass
 define run_layout
-	STAGE_HOOK=tools/layout_checks.tcl STAGE_CHECKS='$(3)' laypnr --no-guess --allow $(ALLOWED_MESSAGES) -exit $(1) > $(2) 2>&1 \
+	STAGE_HOOK=tools/layout_checks.tcl STAGE_CHECKS='$(3)' laypnr --no-guess --allow $(ALLOWED_MESSAGES) $(4) -exit $(1) > $(2) 2>&1 \
 	  || { rm -f $@; tail -20 $(2); exit 1; }
-	grep -E '^(floorplan|scan_swap|check):' $(2) || true
+	grep -E '^(floorplan|scan_swap|scan_stitch: [0-9]+ chains|place|cts|check):' $(2) || true
 endef
 
 # Layout report, which judges nothing
@@ -33,6 +42,21 @@ define write_placed_netlist
 	laypnr -exit $(BUILD)/3_place_netlist.tcl > $(BUILD)/3_place_netlist.log 2>&1
 endef
 
+# Take the scan outputs off a copy of the netlist: the chains end there, and
+# the reference has no scan logic behind them
+define SCAN_OUT_REMOVAL
+import re, sys
+text = open(sys.argv[1]).read()
+head, rest = text.split(");", 1)
+module, ports = head.split("(", 1)
+kept = [port.strip() for port in ports.split(",") if port.strip() != "scan_out"]
+rest, outputs = re.subn(r"\boutput (\[\d+:\d+\] )?scan_out;", r"wire \1scan_out;", rest, count=1)
+if len(kept) == len(ports.split(",")) or outputs != 1:
+    sys.exit("equiv: scan_out is not a port of the netlist")
+open(sys.argv[2], "w").write(module + "(" + ",\n    ".join(kept) + ");" + rest)
+endef
+export SCAN_OUT_REMOVAL
+
 # Equivalence of the placed netlist with the RTL, scan held off. The checker
 # refuses links and inputs in its own folder, so it runs in the real build
 # folder with copies one level below. Reads past the end of a few arrays give
@@ -41,10 +65,10 @@ EQUIV_DIR = $(realpath $(BUILD))/equiv
 define run_equiv
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@echo "equiv: writing the RTL reference"
-	@gatesyn ref --top dpb $(addprefix --lib ,$(LIBERTY)) -o $(EQUIV_DIR)/in/ref.v \
+	@gatesyn ref --top dpb $(addprefix --lib ,$(LIBERTY)) -o $(EQUIV_DIR)/in/ref.v --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail $(EQUIV_DIR)/ref.log; exit 1; }
-	@cp $(BUILD)/3_place.v $(EQUIV_DIR)/in/net.v
+	@python3 -c "$$SCAN_OUT_REMOVAL" $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	@cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
 	@{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: dpb"; echo "verilog_design2_top: dpb"; \
@@ -53,6 +77,6 @@ define run_equiv
 	  echo "clock: [pclk, mclk, apb_clk, scan_clk]"; echo "constants: {scan_en: 0}"; \
 	  echo "control_rule: off"; echo "hints: [in/stages]"; echo "budget_wall_s: 1500"; \
 	  echo "report_json: report.json"; echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
-	@echo "equiv: proving $(BUILD)/3_place.v against the RTL"
+	@echo "equiv: proving $(EQUIV_NETLIST) against the RTL"
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
 endef
