@@ -22,12 +22,15 @@ LAYOUT_TOOLS = tools/flow.mk tools/layout_checks.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place netlist check early equiv cts route signoff clean FORCE
+.PHONY: synth floorplan place netlist check early equiv cts route gds signoff handoff clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place_report.txt
 netlist: $(BUILD)/3_place.v
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
 
 # Write a stage key: a hash of the stage's inputs and tool versions, replaced only when it changes, so that
 # a stage reruns when the content of its inputs changes and not when a file is only touched
@@ -52,7 +55,8 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.key
 	BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=$(SDC_FUNC) $(call run_layout,flow/floorplan.tcl,$(BUILD)/2_floorplan.log,power_grid clocked timed)
 
 $(BUILD)/place.key: $(BUILD)/2_floorplan.odb FORCE
-	$(call stage_key,$(BUILD)/floorplan.key $(CONSTRAINTS) $(LAYOUT_TOOLS) flow/setup.tcl flow/place.tcl)
+	$(call stage_key,$(BUILD)/floorplan.key $(CONSTRAINTS) $(LAYOUT_TOOLS) flow/setup.tcl flow/place.tcl \
+	  flow/scan_stitch.tcl)
 
 $(BUILD)/3_place.odb: $(BUILD)/place.key
 	BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) $(call run_layout,flow/place.tcl,$(BUILD)/3_place.log,placement power_grid clocked timed)
@@ -67,6 +71,28 @@ $(BUILD)/3_place_report.txt: $(BUILD)/report.key
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 	$(write_placed_netlist)
 
+# Clock trees, routing and the GDS
+$(BUILD)/cts.key: $(BUILD)/3_place.odb FORCE
+	$(call stage_key,$(BUILD)/place.key $(CONSTRAINTS) $(LAYOUT_TOOLS) flow/setup.tcl flow/cts.tcl)
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.key
+	BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) $(call run_layout,flow/cts.tcl,$(BUILD)/4_cts.log,placement power_grid clocked,$(TREE_MESSAGES))
+	cat $(BUILD)/4_cts_tree.txt
+
+$(BUILD)/route.key: $(BUILD)/4_cts.odb FORCE
+	$(call stage_key,$(BUILD)/cts.key $(CONSTRAINTS) $(LAYOUT_TOOLS) flow/setup.tcl flow/route.tcl)
+
+$(BUILD)/final.def: $(BUILD)/route.key
+	BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) $(call run_layout,flow/route.tcl,$(BUILD)/5_route.log,placement power_grid clocked routed,$(TREE_MESSAGES))
+	cat $(BUILD)/5_route_report.txt $(BUILD)/5_route_tree.txt
+
+$(BUILD)/gds.key: $(BUILD)/final.def FORCE
+	$(call stage_key,$(BUILD)/route.key flow/stream.py)
+
+$(BUILD)/final.gds: $(BUILD)/gds.key
+	BUILD_DIR=$(BUILD) python3 flow/stream.py > $(BUILD)/6_stream.log 2>&1 || { rm -f $@; tail -20 $(BUILD)/6_stream.log; exit 1; }
+	grep '^stream:' $(BUILD)/6_stream.log
+
 # Checks of the placed design
 check: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_floorplan.def \
@@ -75,13 +101,36 @@ check: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/dpb.toml --early $(BUILD)/3_place.def
 
-equiv: $(BUILD)/3_place.v
+EQUIV_NETLIST ?= $(BUILD)/3_place.v
+equiv: $(EQUIV_NETLIST)
 	$(run_equiv)
 
-# Stages beyond placement are not part of the flow yet
-cts route signoff:
-	@echo "$@: not part of the flow yet; the flow ends at placement" >&2
-	@exit 1
+# Sign-off of the routed design, and the project's own checks of it. One
+# sign-off run takes all of the machine's memory at this size, so nothing
+# else heavy may run beside it.
+signoff: $(BUILD)/final.gds $(BUILD)/final.def
+	status=0; \
+	signoff run signoff/dpb.toml -j 4 || status=1; \
+	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --floorplan-def $(BUILD)/2_floorplan.def --flow flow || status=1; \
+	python3 scripts/check_scan_chains.py --chains $(BUILD)/scan_chains.txt --def $(BUILD)/final.def || status=1; \
+	python3 scripts/check_slvt.py $(BUILD)/final.def || status=1; \
+	scripts/scan_sim.sh --netlist $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt --build $(BUILD)/scan_sim || status=1; \
+	scripts/occ_sim.sh --build $(BUILD)/occ_sim || status=1; \
+	tools/xcheck.sh --build $(BUILD)/xcheck || status=1; \
+	exit $$status
+
+# Views for the level above: GDS, abstract, timing models per mode and
+# corner, netlist, parasitics and constraints
+HANDOFF = $(BUILD)/handoff
+handoff: $(BUILD)/final.gds $(BUILD)/final.def
+	mkdir -p $(HANDOFF)/lib $(HANDOFF)/sdc
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(HANDOFF)/
+	BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) $(call run_report,flow/abstract.tcl,$(HANDOFF)/abstract.log)
+	for mode in func shift capture; do for corner in slow fast; do \
+	  BUILD_DIR=$(BUILD) SDC=constraints/dpb_$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    $(call run_report,flow/timing_model.tcl,$(HANDOFF)/lib/dpb_$${mode}_$$corner.log) || exit 1; \
+	done; done
+	ls -l $(HANDOFF) $(HANDOFF)/lib $(HANDOFF)/sdc
 
 clean:
 	rm -rf $(BUILD)

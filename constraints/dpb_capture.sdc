@@ -11,6 +11,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins -hierarchical *u_scan_gate.u_icg/GCLK]
 
 source constraints/dpb_ports.tcl
+
+# Hold the scan inputs and drop the paths to the scan outputs. scan_en keeps
+# every flop on D in this mode, so scan_in reaches no state and scan_out is
+# strobed only in shift, but the timer still checks SI of each chain head
+# against the 2.5 ns scan input delay.
+set_case_analysis 0 [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
 source constraints/dpb_north.tcl
 source constraints/dpb_axi.tcl
 source constraints/dpb_crossings.tcl

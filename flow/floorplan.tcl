@@ -124,10 +124,11 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
 }
 
-# Insert taps and end caps
-cut_rows -halo_width_x 0 -halo_width_y 0.54 -row_min_width 14
+# Insert taps and end caps. Rows stop 0.216 um short of the macros, since
+# their M1 and M2 rails would otherwise end on the macros' own shapes.
+cut_rows -halo_width_x 0.216 -halo_width_y 0.54 -row_min_width 14
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 0 -halo_width_y 0.54
+  -halo_width_x 0.216 -halo_width_y 0.54
 
 source flow/pins.tcl
 source flow/scan_swap.tcl

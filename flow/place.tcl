@@ -3,9 +3,36 @@
 set stage_input $::env(BUILD_DIR)/2_floorplan.odb
 source flow/setup.tcl
 
+# Fence the OCCs beside the PLL pins, where both clock trees start
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set pin_box [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+set fence [list [expr {[$pin_box xMin] - round(10.0 * $dbu)}] [$core yMin] \
+  [expr {[$pin_box xMin] + round(6.0 * $dbu)}] [expr {[$core yMin] + round(4.32 * $dbu)}]]
+set region [odb::dbRegion_create $block occ_fence]
+odb::dbBox_create $region {*}$fence
+set group [odb::dbGroup_create $region occ_fence]
+foreach inst [$block getInsts] {
+  if {[string match u_occ_* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+foreach clock {pclk mclk} {
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[[$iterm getInst] getGroup] eq "NULL"} {
+      $group addInst [$iterm getInst]
+    }
+  }
+}
+puts "place: [llength [$group getInsts]] OCC cells fenced at [lmap value $fence {um $value}]"
+
 # Place for timing, with ideal clocks
 set_dont_touch [get_cells -hierarchical *u_icg]
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
 
 # Repair slew, load and setup on the placed wires
 estimate_parasitics -placement
