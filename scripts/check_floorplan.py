@@ -290,16 +290,32 @@ def check_chains(design, masters):
             return name.rsplit(".", 2)[0] if "." in name else name
         return None
 
+    # Follow buffers and inverters that repair put between a QN and the next SI
+    def next_scan_input(net):
+        pending = [net]
+        for _ in range(16):
+            following = []
+            for current in pending:
+                for instance, pin in loads.get(current, []):
+                    if pin == "SI":
+                        return instance
+                    master = design["components"].get(instance, ("",))[0]
+                    if re.match(r"(CK)?(BUF|INV|HB)", master):
+                        following.append(pin_net.get((instance, "Y")))
+            pending = [item for item in following if item is not None]
+            if not pending:
+                return None
+        return None
+
     heads = [pin for pin in design["pins"] if pin.startswith("scan_in")]
     seen = 0
     for head in sorted(heads):
         net = head
         chain = []
         while net is not None and len(chain) <= len(scan):
-            nexts = [(instance, pin) for instance, pin in loads.get(net, []) if pin == "SI"]
-            if not nexts:
+            instance = next_scan_input(net)
+            if instance is None:
                 break
-            instance = nexts[0][0]
             chain.append(instance)
             net = pin_net.get((instance, "QN"))
         if not chain:
