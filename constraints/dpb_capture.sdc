@@ -12,6 +12,11 @@ set_case_analysis 0 [get_pins -hierarchical *u_scan_gate.u_icg/GCLK]
 
 source constraints/dpb_ports.tcl
 
+# Hold the resets inactive. The tester keeps them high while it shifts and
+# captures, and a reset pin that bypasses its synchronizer reaches every
+# register of its domain, which no 1.0 ns bound covers at speed.
+set_case_analysis 1 [get_ports {pclk_rst_n mclk_rst_n apb_rst_n}]
+
 # Hold the scan inputs and drop the paths to the scan outputs. scan_en keeps
 # every flop on D in this mode, so scan_in reaches no state and scan_out is
 # strobed only in shift, but the timer still checks SI of each chain head

@@ -11,6 +11,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_pins -hierarchical *u_pll_gate.u_icg/GCLK]
 
 source constraints/dpb_ports.tcl
+
+# Hold the resets inactive. The tester keeps them high while it shifts and
+# captures, and a reset pin that bypasses its synchronizer reaches every
+# register of its domain, which no 1.0 ns bound covers at speed.
+set_case_analysis 1 [get_ports {pclk_rst_n mclk_rst_n apb_rst_n}]
 source constraints/dpb_crossings.tcl
 
 # Bound the pixel and memory ports like asynchronous inputs and outputs.

@@ -144,8 +144,11 @@ Resets in test modes
 With ``test_mode`` 1 the reset synchronizers are bypassed, so each reset pin
 drives the synchronous resets of its domain directly. The OCC flops take
 their reset pin only while ``test_mode`` is 0, so a reset in a test mode
-leaves the OCCs as they are. A reset pin therefore behaves as an ordinary
-capture input of its domain. Hold all three resets high during shift. Macro
+leaves the OCCs as they are. Hold all three resets high during shift and
+capture. The constraints of both test modes take them as constant, because
+a reset pin reaches every register of its domain and cannot meet the 1.0 ns
+bound of an asynchronous input at the at-speed capture. Reset paths are
+timed in functional mode, where they start at the synchronizers. Macro
 contents are not reset by any pin.
 
 Chains

@@ -51,7 +51,30 @@ stage did not produce the figure.
      - 17,739
      - 113,533
 
+   * - P4
+     - 309ab3c, chains stitched
+     - placement
+     - +22.7 / +210.5 / +665.5
+     - 0
+     - -
+     - -
+     - -
+     - 17,782
+     - 115,348
+   * - R1
+     - 309ab3c
+     - routed, extracted, func mode
+     - SS +18.3 / +92.6 / +631.9; FF +239.3 / +322.5 / +737.5
+     - 0
+     - SS +28.3, FF +3.3 (pclk)
+     - 0 after rip-up (10,719 at the first global route)
+     - 0 (router)
+     - 18,574
+     - 123,367
+
 Records:
 
 - ``trial_netlist.rst``: runs P1 to P3, the size of the first synthesis and
   the APB clock mux.
+- ``first_routed_pass.rst``: runs P4 and R1, the clock trees, routing and the
+  first sign-off run.

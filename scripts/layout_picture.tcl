@@ -15,7 +15,7 @@ foreach macro {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64} {
 read_def $def_file
 
 # Hide the supply straps so that cells and macros show
-save_image -width 1200 \
+save_image -width 700 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $image
