@@ -149,9 +149,10 @@ its own clock after two edges. Observe these rules:
 Test
 ----
 
-``test_mode`` and ``scan_en`` must be 0 in functional operation, and
-``scan_out`` is then 0. The block has 24 scan chains, each of one clock
-domain and at most 1,400 flops.
+``test_mode`` and ``scan_en`` must be 0 in functional operation. Each
+``scan_out`` then follows the last flop of its chain, so leave it unused.
+The block has 24 scan chains, each of one clock domain and at most 1,400
+flops.
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,8 @@ Clocks and resets
        programming note.
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
      - in, out
-     - Scan chain heads and tails. ``scan_out`` is 0 in functional operation.
+     - Scan chain heads and tails. In functional operation ``scan_out``
+       follows the last flop of its chain and carries no meaning.
 
 The four clocks are asynchronous to each other. There is no ordering
 between domains beyond what is stated on this page.
