@@ -270,9 +270,32 @@ been run yet.
        drops unissued writes on a ``pclk`` reset, so memory can hold a
        tile older than an acknowledged write.
      - high
-     - Tiles being written again after an ``mclk`` reset must complete
-       through a later ``pclk`` reset ("Malachite-DPB interface", section
-       "Resets"). The model holds this rule, and the RTL does not yet.
-     - ``dpb_messages``, a directed bench run of the same case
-     - open. Model without error with the rule. No bench run covers the
-       case yet
+     - Tiles being written again after an ``mclk`` reset complete through a
+       later ``pclk`` reset ("Malachite-DPB interface", section "Resets").
+       The memory side issues them during the drain, and the drain ends
+       only when they are acknowledged (commit a4de68a).
+     - ``dpb_messages``; a directed test of the memory side
+     - fixed. The directed test failed 16 of 50 checks on the previous RTL
+       and passes now. The top-level bench does not reach the case, because
+       its pclk reset comes before the rewrite starts
+   * - IM-6
+     - Crossings check on the routed netlist: 700 paths from the raw
+       ``mclk_rst_n`` pin to ``mclk`` and APB flops in functional mode.
+       Synthesis merged the test bypass mux of two reset synchronizers into
+       the logic behind them, so case analysis on ``test_mode`` cannot cut
+       the pin.
+     - medium
+     - Keep the bypass mux a cell of its own in ``dpb_reset_sync``, as in
+       the APB clock mux.
+     - sign-off crossings check
+     - open
+   * - IM-7
+     - Reasoning about the write-back FIFO after an ``mclk`` restart: the
+       pixel side returns to RUN about two cycles before the reloaded free
+       pointer reaches it, so with exactly 32 tiles held a new tile could
+       take an entry that waits to be written again.
+     - medium
+     - Count free space from the frozen copy until the synchronized pointer
+       equals it.
+     - none yet
+     - open

@@ -61,9 +61,11 @@ Figures come from the runs and commits named. Runs are listed in
 
 - The full sign-off run (`make signoff`) has not finished once; its first
   run was stopped before DRC completed. Its findings are in
-  [runs/first_routed_pass.rst](runs/first_routed_pass.rst): unlisted
-  crossings and allowed constant outputs and unread inputs, shift and
-  capture timing, and DRC markers of five rules.
+  [runs/first_routed_pass.rst](runs/first_routed_pass.rst), and the items
+  still failing stand in [signoff/pending](signoff/pending): 700 paths from
+  the raw `mclk_rst_n` pin where synthesis merged a reset synchronizer's
+  bypass mux into the logic behind it, shift-mode hold, and DRC and router
+  re-check markers not yet analysed.
 - The clock trunk ends in one tap a clock instead of the planned four to
   eight, because the tap trees could not be balanced in the first trial.
 - Mutant survivors of the run at 309ab3c without a test: the scheduler's
