@@ -105,3 +105,34 @@ The reset pins are now held inactive by case analysis in ``shift`` and
 ``capture``, as the OCC programming note asks of the tester. The flow
 repairs ``func`` only, so the shift-mode hold misses need a repair pass in
 that mode. The DRC markers were not analysed before this record was written.
+
+A second sign-off run on R1 (``--only slack,sdc,constrained,exceptions,
+clocks,electrical``, with the resets held in the test modes, commit 246a706)
+confirmed the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First run
+     - Second run
+   * - setup, ``shift`` and ``capture`` at SS
+     - -569 ps on 5,520 endpoints
+     - met in every mode and corner
+   * - hold, ``shift``
+     - -62 ps at FF on 1,701 endpoints
+     - -59.9 ps at FF on 1,705 endpoints, -50.8 ps at SS, -54.3 ps at TT
+   * - hold, ``func`` and ``capture``
+     - met
+     - met
+   * - slew
+     - not reached
+     - 20 pins over 0.32 ns at SS, worst ``rebuffer314/A`` at 0.404 ns
+   * - port buffers
+     - not reached
+     - 232 input ports drive logic with no buffer
+
+The worst shift hold path is ``u_reset_bridge.m_ack`` to the first stage of
+its synchronizer, a crossing that becomes a ``scan_clk`` path in shift. The
+fix is a hold repair pass with the shift constraints, which the flow does not
+run yet.

@@ -26,7 +26,8 @@ Figures come from the runs and commits named. Runs are listed in
 | Setup at SS after placement, pclk / mclk | WNS within 5% (-50 / -62 ps) | +22.7 / +210.5 ps with chains | P4, 309ab3c |
 | Setup and hold, func, routed and extracted, SS | closed | pclk +18.3 / +28.3 ps, mclk +92.6 / +39.9 ps | R1, 309ab3c |
 | Setup and hold, func, routed and extracted, FF | closed | pclk +239.3 / +3.3 ps, mclk +322.5 / +10.3 ps | R1, 309ab3c |
-| Setup and hold, shift and capture | closed | open: -569 ps (resets, now held by case analysis), shift hold -62 ps at FF | first sign-off run on R1 |
+| Setup and hold, shift and capture | closed | setup met; shift hold -59.9 ps at FF on 1,705 endpoints | second sign-off run on R1, 246a706 |
+| Slew, ports | Liberty and SDC limits, a buffer at each port | 20 pins over 0.32 ns at SS; 232 unbuffered input ports | second sign-off run on R1, 246a706 |
 | Insertion delay, PLL pin to sinks | at most 420 ps | pclk 303.5 to 380.1 ps, mclk 230.8 to 291.7 ps at SS | R1, scripts/clock_report.tcl |
 | Skew within pclk and mclk | at most 80 ps | pclk 76.6 ps, mclk 60.8 ps at SS; 53.9 and 40.5 ps at FF | R1, scripts/clock_report.tcl |
 | Outline | 1.6:1, 53% at the floorplan | die 340.69 x 212.76 um, 53.0% | P4, 309ab3c |
@@ -64,8 +65,9 @@ Figures come from the runs and commits named. Runs are listed in
   [runs/first_routed_pass.rst](runs/first_routed_pass.rst), and the items
   still failing stand in [signoff/pending](signoff/pending): 700 paths from
   the raw `mclk_rst_n` pin where synthesis merged a reset synchronizer's
-  bypass mux into the logic behind it, shift-mode hold, and DRC and router
-  re-check markers not yet analysed.
+  bypass mux into the logic behind it, shift-mode hold, slew on 20 pins,
+  unbuffered input ports, and DRC and router re-check markers not yet
+  analysed.
 - The clock trunk ends in one tap a clock instead of the planned four to
   eight, because the tap trees could not be balanced in the first trial.
 - Mutant survivors of the run at 309ab3c without a test: the scheduler's
