@@ -21,7 +21,23 @@ module dpb_reset_sync (
     end
   end
 
-  // Hand the reset to the tester in both test modes
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  // Hand the reset to the tester in both test modes. The mux is built from
+  // kit cells, so that synthesis can't merge it into the logic behind it:
+  // merged, the raw reset pin reached the domain's registers through gates
+  // that case analysis on test_mode does not cut.
+  logic test_mode_n;
+
+  INVx2_ASAP7_75t_SL u_select_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_SL u_bypass (
+    .A1(stage2),
+    .A2(test_mode_n),
+    .B1(rst_n),
+    .B2(test_mode),
+    .Y (rst_sync_n)
+  );
 
 endmodule
