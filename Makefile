@@ -8,6 +8,7 @@ export THREADS
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC = constraints/dpb_func.sdc
+SDC_LAYOUT = constraints/dpb_layout.sdc
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ SIMPLE AO OA INVBUF,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -52,20 +53,20 @@ $(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
 	  flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.key
-	BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=$(SDC_FUNC) $(call run_layout,flow/floorplan.tcl,$(BUILD)/2_floorplan.log,power_grid clocked timed)
+	BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=$(SDC_LAYOUT) $(call run_layout,flow/floorplan.tcl,$(BUILD)/2_floorplan.log,power_grid clocked timed)
 
 $(BUILD)/place.key: $(BUILD)/2_floorplan.odb FORCE
 	$(call stage_key,$(BUILD)/floorplan.key $(CONSTRAINTS) $(LAYOUT_TOOLS) flow/setup.tcl flow/place.tcl \
 	  flow/scan_stitch.tcl)
 
 $(BUILD)/3_place.odb: $(BUILD)/place.key
-	BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) $(call run_layout,flow/place.tcl,$(BUILD)/3_place.log,placement power_grid clocked timed)
+	BUILD_DIR=$(BUILD) SDC=$(SDC_LAYOUT) $(call run_layout,flow/place.tcl,$(BUILD)/3_place.log,placement power_grid clocked timed)
 
 $(BUILD)/report.key: $(BUILD)/3_place.odb FORCE
 	$(call stage_key,$(BUILD)/place.key flow/setup.tcl flow/report.tcl)
 
 $(BUILD)/3_place_report.txt: $(BUILD)/report.key
-	BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) $(call run_report,flow/report.tcl,$(BUILD)/3_place_report.log)
+	BUILD_DIR=$(BUILD) SDC=$(SDC_LAYOUT) $(call run_report,flow/report.tcl,$(BUILD)/3_place_report.log)
 	cat $@
 
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb
@@ -76,14 +77,14 @@ $(BUILD)/cts.key: $(BUILD)/3_place.odb FORCE
 	$(call stage_key,$(BUILD)/place.key $(CONSTRAINTS) $(LAYOUT_TOOLS) flow/setup.tcl flow/cts.tcl)
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.key
-	BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) $(call run_layout,flow/cts.tcl,$(BUILD)/4_cts.log,placement power_grid clocked,$(TREE_MESSAGES))
+	BUILD_DIR=$(BUILD) SDC=$(SDC_LAYOUT) $(call run_layout,flow/cts.tcl,$(BUILD)/4_cts.log,placement power_grid clocked,$(TREE_MESSAGES))
 	cat $(BUILD)/4_cts_tree.txt
 
 $(BUILD)/route.key: $(BUILD)/4_cts.odb FORCE
 	$(call stage_key,$(BUILD)/cts.key $(CONSTRAINTS) $(LAYOUT_TOOLS) flow/setup.tcl flow/route.tcl)
 
 $(BUILD)/final.def: $(BUILD)/route.key
-	BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) $(call run_layout,flow/route.tcl,$(BUILD)/5_route.log,placement power_grid clocked routed,$(TREE_MESSAGES))
+	BUILD_DIR=$(BUILD) SDC=$(SDC_LAYOUT) $(call run_layout,flow/route.tcl,$(BUILD)/5_route.log,placement power_grid clocked routed,$(TREE_MESSAGES))
 	cat $(BUILD)/5_route_report.txt $(BUILD)/5_route_tree.txt
 
 $(BUILD)/gds.key: $(BUILD)/final.def FORCE
@@ -125,7 +126,7 @@ HANDOFF = $(BUILD)/handoff
 handoff: $(BUILD)/final.gds $(BUILD)/final.def
 	mkdir -p $(HANDOFF)/lib $(HANDOFF)/sdc
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(HANDOFF)/
-	BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) $(call run_report,flow/abstract.tcl,$(HANDOFF)/abstract.log)
+	BUILD_DIR=$(BUILD) SDC=$(SDC_LAYOUT) $(call run_report,flow/abstract.tcl,$(HANDOFF)/abstract.log)
 	for mode in func shift capture; do for corner in slow fast; do \
 	  BUILD_DIR=$(BUILD) SDC=constraints/dpb_$$mode.sdc MODE=$$mode CORNER=$$corner \
 	    $(call run_report,flow/timing_model.tcl,$(HANDOFF)/lib/dpb_$${mode}_$$corner.log) || exit 1; \

@@ -202,6 +202,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # Repair setup and hold at both corners, with a margin for hold
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -34,9 +34,14 @@ global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
-# Repair slew, load and setup on the placed wires
+# Buffer every input and output port, so that no port drives logic or
+# leaves it without a buffer of its own. Clock ports keep their OCCs.
+buffer_ports -inputs -outputs
+
+# Repair slew, load and setup on the placed wires, with a margin on slew
+# for the longer wires of detailed routing
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0
 
 # Legalize

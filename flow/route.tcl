@@ -16,12 +16,13 @@ global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_sdc $::env(SDC)
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0
 
 # Pad hold by 20 ps, since the detailed routes came out to 11 ps worse at FF
 # than the global ones
 repair_timing -hold -hold_margin 20
+repair_design -slew_margin 20
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
@@ -31,12 +32,12 @@ write_db $build/5_global_route.odb
 # check or repair for them.
 detailed_route -output_drc $build/5_route_drc.rpt -droute_time_limit 2700 -verbose 1
 
-# Fill every row, in each Vt's own cells since the implant layers differ
+# Fill every row with the RVT fill and decap cells, as the stock flow does.
+# Fill in all three Vt gave GCUT.AUX.1 markers at fill and decap cells in
+# the first sign-off run.
 set fillers {}
-foreach vt {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
+foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  lappend fillers ${cell}_ASAP7_75t_R
 }
 filler_placement $fillers
 global_connect

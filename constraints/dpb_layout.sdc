@@ -1,0 +1,26 @@
+# dpb constraints of the layout flow
+#
+# The functional constraints with the test controls left free, so that one
+# set of repairs serves the three sign-off modes: with test_mode and scan_en
+# free, every register sees its PLL clock and scan_clk, and the paths between
+# the clock domains that become scan_clk paths in shift get hold repair.
+
+set dpb_mode func
+source constraints/dpb_clocks.tcl
+
+source constraints/dpb_ports.tcl
+source constraints/dpb_north.tcl
+source constraints/dpb_axi.tcl
+source constraints/dpb_crossings.tcl
+
+# Drop the paths between scan_clk and the other clocks. A register takes
+# either its PLL clock or scan_clk, never both, since its OCC selects one,
+# and each mode file times its own clocks. Clock groups do not override the
+# crossing bounds above, so these are false paths.
+set_false_path -from [get_clocks scan_clk] -to [get_clocks {pclk mclk apb_clk}]
+set_false_path -from [get_clocks {pclk mclk apb_clk}] -to [get_clocks scan_clk]
+
+# Cut the test bypass of each reset synchronizer: in func test_mode holds it
+# closed, and in shift and capture the reset pins are held inactive, so no
+# sign-off mode times a reset pin through it.
+set_disable_timing -from B1 -to Y [get_cells -hierarchical *u_bypass]
