@@ -117,6 +117,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def
 	python3 scripts/check_slvt.py $(BUILD)/final.def || status=1; \
 	scripts/scan_sim.sh --netlist $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt --build $(BUILD)/scan_sim || status=1; \
 	scripts/occ_sim.sh --build $(BUILD)/occ_sim || status=1; \
+	tools/occ_netlist_sim.sh --netlist $(BUILD)/final.v --build $(BUILD)/occ_netlist_sim || status=1; \
 	tools/xcheck.sh --build $(BUILD)/xcheck || status=1; \
 	exit $$status
 
