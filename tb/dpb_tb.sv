@@ -1172,7 +1172,8 @@ module dpb_tb;
                test_name);
     end
     if (!(test_name inside {"workload", "fmt420_8", "backpressure", "axi_random", "edges", "slot_reprogram",
-                            "reset_pclk", "reset_mclk", "reset_apb", "collisions", "hazards", "regs"})) begin
+                            "reset_pclk", "reset_mclk", "reset_apb", "collisions", "hazards", "regs",
+                            "wb_restart", "wake_rows"})) begin
       finish_test($sformatf("unknown test %s", test_name));
     end
   end
@@ -1270,6 +1271,22 @@ module dpb_tb;
     #0.01;
     if (test_name == "regs") begin
       test_regs();
+      finish_test("");
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "wb_restart") begin
+      test_wb_restart();
+      finish_test("");
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "wake_rows") begin
+      test_wake_rows();
       finish_test("");
     end
   end
@@ -1897,10 +1914,111 @@ module dpb_tb;
     end
     $display("[%0t] %s: combined resets done", $realtime, test_name);
 
+    // Full write-back FIFO at the restart, at every pointer position
+    wb_full_restart(6);
+    $display("[%0t] %s: restarts with a full write-back FIFO done", $realtime, test_name);
+
     traffic.push_mixed_traffic(0, 0, 8, 3, 800, 1, 2);
     wait_north_idle(20000);
     probe_hits(4, 1, 2);
     wait_writes(20000);
+    check_dram();
+  endtask
+
+  // Wait until the oldest offered macroblock beat has been refused for a
+  // number of pclk edges in a row
+  task automatic wait_rec_stall(int cycles, int limit);
+    int stalled;
+    int waited;
+    stalled = 0;
+    waited = 0;
+    while (stalled < cycles && waited < limit && traffic.rec_queue.size() > 0) begin
+      @(posedge pclk);
+      waited++;
+      if (rec_valid && rec_ready !== 1'b1) begin
+        stalled++;
+      end else begin
+        stalled = 0;
+      end
+    end
+  endtask
+
+  // Restart mclk with the write-back FIFO full: 32 tiles wait for B, and the
+  // next macroblock waits at rec_ with its first tiles gathered, so they are
+  // offered in the first cycle after the restart. Each round moves the FIFO
+  // pointers by 48 tiles, so the sixteen rounds meet the full FIFO at sixteen
+  // pointer positions 16 tiles apart.
+  task automatic wb_full_restart(int slot);
+    int pulse_cycles [4] = '{40, 6, 23, 3};
+    int salt;
+    program_slot(slot, traffic.make_slot(slot, 12, 16, 1, 1, 0));
+    u_memory.write_latency_min = 2;
+    u_memory.write_latency_max = 6;
+    salt = 1200;
+    for (int round = 0; round < 16; round++) begin
+      bit [39:0] held [$];
+      int taken;
+      wait_north_idle(20000);
+      wait_writes(20000);
+      wait_pclk(40);
+
+      // Fill the FIFO with 32 tiles whose B is held back
+      u_memory.write_latency_min = 1000000;
+      u_memory.write_latency_max = 1000000;
+      traffic.push_macroblock(slot, 0, round, salt, -1, 0, 0);
+      traffic.push_macroblock(slot, 1, round, salt + 1, -1, 0, 0);
+      wait_north_idle(5000);
+      if (!north_idle()) begin
+        fail($sformatf("round %0d: two macroblocks (32 tiles) not accepted with every B held back", round));
+      end
+      wait_pclk(40);
+      foreach (model.pending_tiles[t]) begin
+        held.push_back({t, 6'h00});
+      end
+      if (held.size() != 32 || model.pending_tile_count() != 32) begin
+        fail($sformatf("round %0d: %0d tiles at %0d addresses wait for B before the restart, expected 32", round,
+                       model.pending_tile_count(), held.size()));
+      end
+
+      // Offer the next macroblock until rec_ready stays low
+      traffic.push_macroblock(slot, 2, round, salt + 2, -1, 0, 0);
+      salt += 3;
+      wait_rec_stall(200, 5000);
+      taken = rec_beat_index;
+      if (traffic.rec_queue.size() == 0) begin
+        fail($sformatf("round %0d: a third macroblock was accepted in full while 32 tiles waited for B", round));
+      end
+
+      // Restart mclk and let the held tiles be written again
+      u_memory.write_latency_min = 2;
+      u_memory.write_latency_max = 6;
+      mclk_reset_pulse(pulse_cycles[round % 4]);
+      wait_north_idle(20000);
+      wait_writes(20000);
+      foreach (held[k]) begin
+        bit [511:0] seen;
+        bit [511:0] expected;
+        seen = u_memory.store.read_tile(held[k]);
+        expected = model.image.read_tile(held[k]);
+        if (seen !== expected) begin
+          fail($sformatf("round %0d: held tile %010h holds %0128h after the restart, expected %0128h", round,
+                         held[k], seen, expected));
+        end
+      end
+      $display("[%0t] %s: round %0d: %0d beats of the next macroblock waited, %0d held tiles written again",
+               $realtime, test_name, round, taken, held.size());
+
+      // Stop at the first round that lost a tile, since later rounds only repeat it
+      if (total_errors() != 0) begin
+        $display("[%0t] %s: full write-back FIFO restart failed in round %0d", $realtime, test_name, round);
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_wb_restart();
+    start_block();
+    wb_full_restart(6);
     check_dram();
   endtask
 
@@ -2167,6 +2285,7 @@ module dpb_tb;
       wait_north_idle(5000);
     end
     $display("[%0t] %s: six-line requests on slow fills done", $realtime, test_name);
+    wake_rows(6);
 
     // Slot write while a request of that slot waits behind misses, then the
     // same position again: a fill of the old frame must not hit afterwards
@@ -2222,6 +2341,41 @@ module dpb_tb;
     probe_hits(4, 2, 3);
     wait_writes(20000);
     check_dram();
+  endtask
+
+  // Requests over five line rows and two line columns at 10 bits, so that
+  // every line position of a request-queue entry waits for its own fill,
+  // and then pairs of requests that wait for the same fills. Eight requests
+  // in a row pass through every entry of the queue.
+  task automatic wake_rows(int slot);
+    program_slot(slot, traffic.make_slot(slot, 16, 12, 1, 1, 0));
+    u_memory.read_latency_min = 60;
+    u_memory.read_latency_max = 80;
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        int x;
+        int y;
+        bit plane;
+        if (round < 3) begin
+          x = 32 * k + 9;
+          y = 40 * round + 1 + k % 7;
+          plane = 1'(k % 2);
+        end else begin
+          x = 32 * (k / 2) + 9;
+          y = 121 + (k / 2) % 7;
+          plane = 1'((k / 2) % 2);
+        end
+        traffic.push_reference(slot, plane, x, y, 16, 32, 0, -1);
+      end
+      wait_north_idle(10000);
+      $display("[%0t] %s: ten-line requests round %0d done", $realtime, test_name, round);
+    end
+  endtask
+
+  task automatic test_wake_rows();
+    start_block();
+    wake_rows(6);
+    probe_hits(2, 6, 6);
   endtask
 
   // Register map, reset values, pslverr, FLUSH and SLOT_BUSY
