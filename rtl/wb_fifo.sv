@@ -58,6 +58,7 @@ module wb_fifo
   logic [7:0]   free_copy_gray;
   logic [7:0]   used;
   logic         space;
+  logic         free_settled;
   logic [33:0]  descriptor [WB_TILES];
 
   logic [7:0]   write_sync_gray;
@@ -132,13 +133,27 @@ module wb_fifo
     .q  (free_sync_gray)
   );
 
+  // Follow the synchronized free pointer only once it has come back to the
+  // frozen copy after an mclk restart. The pixel side returns to RUN a few
+  // cycles before the reloaded pointer arrives, and the pointer reads 0
+  // until then, which would free the entries that wait to be written again.
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      free_settled <= 1'b1;
+    end else if (!p_run && p_mclk_lost) begin
+      free_settled <= 1'b0;
+    end else if (free_sync_gray == free_copy_gray) begin
+      free_settled <= 1'b1;
+    end
+  end
+
   // Track free space, assuming the tile offered now is taken
   always_ff @(posedge pclk) begin
     if (!pclk_rst_n) begin
       pixel_free_count <= 8'd0;
       space <= 1'b0;
     end else begin
-      pixel_free_count <= from_gray(free_sync_gray);
+      pixel_free_count <= from_gray(free_settled ? free_sync_gray : free_copy_gray);
       space <= accept ? (used < 8'd31) : (used < 8'd32);
     end
   end
@@ -150,7 +165,9 @@ module wb_fifo
     if (!pclk_rst_n) begin
       free_copy_gray <= 8'd0;
     end else if (p_run) begin
-      free_copy_gray <= free_sync_gray;
+      if (free_settled) begin
+        free_copy_gray <= free_sync_gray;
+      end
     end else if (!p_mclk_lost) begin
       free_copy_gray <= 8'd0;
     end
