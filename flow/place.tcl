@@ -35,8 +35,11 @@ global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
 
 # Buffer every input and output port, so that no port drives logic or
-# leaves it without a buffer of its own. Clock ports keep their OCCs.
+# leaves it without a buffer of its own, and keep the buffers through
+# setup repair, which took out those of apb_paddr[1:0]. Clock ports keep
+# their OCCs.
 buffer_ports -inputs -outputs
+set_dont_touch [get_cells {input* output*}]
 
 # Repair slew, load and setup on the placed wires, with a margin on slew
 # for the longer wires of detailed routing

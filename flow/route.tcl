@@ -32,12 +32,12 @@ write_db $build/5_global_route.odb
 # check or repair for them.
 detailed_route -output_drc $build/5_route_drc.rpt -droute_time_limit 2700 -verbose 1
 
-# Fill every row with the RVT fill and decap cells, as the stock flow does.
-# Fill in all three Vt gave GCUT.AUX.1 markers at fill and decap cells in
-# the first sign-off run.
+# Fill every row, in each Vt's own cells since the implant layers differ
 set fillers {}
-foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fillers ${cell}_ASAP7_75t_R
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 global_connect
