@@ -296,6 +296,8 @@ been run yet.
        take an entry that waits to be written again.
      - medium
      - Count free space from the frozen copy until the synchronized pointer
-       equals it.
-     - none yet
-     - open
+       equals it, and keep the copy meanwhile.
+     - ``reset_mclk`` (restarts with 32 tiles held at 16 pointer
+       positions), which failed in round 5 before the fix and passes at
+       78ea456
+     - fixed

@@ -422,15 +422,17 @@ of an ``mclk`` reset, and 0 after a ``pclk`` reset.
      - ``m_drain`` = 1
      - ACK when ``m_drain_done`` is 1
    * - ACK
-     - ``m_ack`` = 1, ``m_hold`` = 1, ``m_load`` pulse on entry
+     - ``m_ack`` = 1, ``m_hold`` = 1, ``m_load`` pulse on leaving
      - RUN when the synchronized ``p_req`` is 0
 
 In DRAIN the memory side drops fills and tile writes that have not been
 issued on AR or AW, discards the R beats of issued fills, and completes
 issued writes until their B. ``m_drain_done`` means that no issued fill waits
-for R and no issued write waits for B. On entering ACK, ``m_load`` loads the
+for R and no issued write waits for B. On leaving ACK for RUN, ``m_load`` loads the
 ``mclk`` side's free and issue pointers of ``wb_fifo`` from the synchronized
-``pclk`` copy, which is stable then.
+``pclk`` copy, which is stable then. Until the reloaded free pointer has come
+back to the ``pclk`` side, ``wb_fifo`` counts its free space from the frozen
+copy.
 
 While ``p_run`` is 0, every ``pclk`` ready at the ports stays low and no
 fill or tile is pushed into a crossing. After a ``pclk`` reset every valid is

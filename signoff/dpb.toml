@@ -43,28 +43,9 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 [[crossing]]
 scheme = "other"
 modes = ["func", "capture"]
-from = [
-  "u_apb_regs.error_ack",
-  "u_apb_regs.slot_master",
-  "u_line_stores.u_dbk_store.u_write.out_data",
-  "u_line_stores.u_intra_store.row_data",
-  "u_line_stores.u_intra_store.u_response.entry",
-  "u_mem_side.u_axi_master.return_buffer",
-  "u_mem_side.u_burst_sched.addr",
-  "u_ref_cache.u_fill_fifo.beat_data",
-  "u_ref_cache.u_fill_req_fifo.storage",
-  "u_ref_cache.u_ref_align.queue",
-  "u_ref_cache.u_ref_align.window",
-  "u_ref_cache.u_ref_issue.entry_mask",
-  "u_ref_cache.u_tag_array.line_tag",
-  "u_slot_table.slot_entries",
-  "u_wb_fifo.descriptor",
-  "u_wb_fifo.wb_tile_addr",
-  "u_wb_pack.row_store",
-  "u_wb_pack.tile_data",
-]
+from = ["*"]
 to = ["scan_out"]
-reason = "These are the last flops of the scan chains, which drive scan_out directly. The tester strobes scan_out only in shift, on scan_clk, and no function reads it while scan_en is 0."
+reason = "Only the last flop of each scan chain reaches scan_out, and which flop that is follows the placement, since the chains are stitched by location. The tester strobes scan_out only in shift, on scan_clk, and no function reads it while scan_en is 0."
 
 # Reset pins in functional mode
 [[crossing]]
