@@ -9,6 +9,12 @@ set dpb_mode func
 source constraints/dpb_clocks.tcl
 
 source constraints/dpb_ports.tcl
+
+# Pad the hold of the scan inputs by 30 ps. Loaded with SS and FF together,
+# the mean scan_clk arrival that their delays refer to falls on a register
+# that is 24 ps later at FF than the one that sign-off picks at FF alone,
+# and three chain heads then missed hold in shift by up to 9 ps.
+set_input_delay {*}[at_mean_arrival scan_clk] -min -30 [get_ports scan_in*]
 source constraints/dpb_north.tcl
 source constraints/dpb_axi.tcl
 source constraints/dpb_crossings.tcl
