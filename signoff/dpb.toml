@@ -47,6 +47,18 @@ from = ["*"]
 to = ["scan_out"]
 reason = "Only the last flop of each scan chain reaches scan_out, and which flop that is follows the placement, since the chains are stitched by location. The tester strobes scan_out only in shift, on scan_clk, and no function reads it while scan_en is 0."
 
+# Constant address bits
+[[retimed]]
+registers = [
+  "u_mem_side.u_burst_sched.addr*",
+  "u_mem_side.u_burst_sched.depend*",
+  "u_mem_side.u_burst_sched.hit*",
+  "u_mem_side.u_burst_sched.update_*",
+  "u_mem_side.u_axi_master.axi_araddr*",
+  "u_mem_side.u_axi_master.axi_awaddr*",
+]
+reason = "Bits 39:34 of every address that the scheduler holds are 0 in the RTL, which reading the RTL folds into constants. Synthesis keeps their registers, which load 0 with their entries but start unknown, so the next states of the registers that compare or forward them differ from free start states (562 registers in the routed design of 2b9803f). The equivalence checker proves the routed netlist equal to the RTL with scan_en at 0."
+
 # Reset pins in functional mode
 [[crossing]]
 scheme = "reset"
