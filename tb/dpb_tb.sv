@@ -528,11 +528,14 @@ module dpb_tb;
       fail($sformatf("deblock response changed before dbk_rsp_ready at pclk cycle %0d: valid %b, %061h then %061h",
                      pclk_cycle, dbk_rsp_valid, dbk_rsp_held, {dbk_rsp_data, dbk_rsp_last}));
     end
-    ref_rsp_waiting = ref_rsp_valid === 1'b1 && !ref_rsp_ready;
+    // Hold a response only from an edge with pclk_rst_n high. Registers
+    // power up at random in gate-level runs, so a response may show before
+    // the reset has reached them.
+    ref_rsp_waiting = pclk_rst_n && ref_rsp_valid === 1'b1 && !ref_rsp_ready;
     ref_rsp_held = {ref_rsp_data, ref_rsp_last, ref_rsp_id};
-    ngb_rsp_waiting = ngb_rsp_valid === 1'b1 && !ngb_rsp_ready;
+    ngb_rsp_waiting = pclk_rst_n && ngb_rsp_valid === 1'b1 && !ngb_rsp_ready;
     ngb_rsp_held = ngb_rsp_data;
-    dbk_rsp_waiting = dbk_rsp_valid === 1'b1 && !dbk_rsp_ready;
+    dbk_rsp_waiting = pclk_rst_n && dbk_rsp_valid === 1'b1 && !dbk_rsp_ready;
     dbk_rsp_held = {dbk_rsp_data, dbk_rsp_last};
 
     // Note the first valid of the oldest response
