@@ -3,10 +3,13 @@
 include = "signoff/dpb.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/dpb"
+
 [files]
-synth = "build/dpb/synth.v"
-def = "build/dpb/final.def"
-gds = "build/dpb/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
