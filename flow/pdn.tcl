@@ -30,7 +30,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the M6 to M7 cuts apart, since the default array breaks the V6 spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Reach the macros' M4 rails from the M5 straps
+# Strap the register files on M5 across their M4 rails. They are 8.36 um
+# wide, so the core's M5 straps at 10.8 um cross each at most once, and one
+# of them dropped 4.7% in the sign-off IR check of run R5.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient {R0 MY} \
+  -halo {0 0 0 0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
+# Reach the other macros' M4 rails from the M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {0 0 0 0} -default
 add_pdn_connect -grid macros -layers {M4 M5}
 
