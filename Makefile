@@ -100,7 +100,7 @@ check: $(BUILD)/3_place.odb
 	  --flow flow
 
 early: $(BUILD)/3_place.odb
-	signoff run signoff/dpb.toml --early $(BUILD)/3_place.def
+	signoff run signoff/dpb.toml -D build=$(BUILD) --early $(BUILD)/3_place.def
 
 EQUIV_NETLIST ?= $(BUILD)/3_place.v
 equiv: $(EQUIV_NETLIST)
@@ -111,7 +111,7 @@ equiv: $(EQUIV_NETLIST)
 # else heavy may run beside it.
 signoff: $(BUILD)/final.gds $(BUILD)/final.def
 	status=0; \
-	signoff run signoff/dpb.toml -j 4 || status=1; \
+	signoff run signoff/dpb.toml -D build=$(BUILD) -j 4 || status=1; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --floorplan-def $(BUILD)/2_floorplan.def --flow flow || status=1; \
 	python3 scripts/check_scan_chains.py --chains $(BUILD)/scan_chains.txt --def $(BUILD)/final.def || status=1; \
 	python3 scripts/check_slvt.py $(BUILD)/final.def || status=1; \
