@@ -14,9 +14,8 @@ The column "Covered by" names the bench run (``+test=NAME``), model,
 simulation or flow run that covers the case, and the last column gives its
 result. Bench results are those of the sign-off bench check on the RTL of
 commit 5804419, model results those of ``make model``, and layout results
-those of run P3 unless the row says otherwise. The clock tree, routing,
-sign-off timing, the IR analysis and the insertion and skew scripts have not
-been run yet.
+those of run P3 unless the row says otherwise. Later rows name their runs,
+which are recorded under runs/.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +70,9 @@ been run yet.
        of its budget
      - RTL: pass, 10 ``pclk`` and 10 ``mclk`` captures. The simulation
        fails on a falling-edge scan enable and on a one-pulse window.
-       Netlist: not yet run
+       Routed netlist of R6 (``tools/occ_netlist_sim.sh``): see the full
+       sign-off run in "Second routed pass"; pass on the synthesized and
+       the placed netlist
    * - DR-5
      - A request for slot 3 waits on a fill. Slot 3 is rewritten and the
        fill dropped, so the in-order response port stalls for good. A miss
@@ -105,7 +106,8 @@ been run yet.
        about three levels below each, SLVT clock cells, budgets of 390 ps
        and 300 ps, insertion measured from the first placed design.
      - own insertion script on the placed and routed design
-     - not yet run. Trial tree of P3: 284 to 352 ps (estimate)
+     - pass on R6, routed and extracted: 286.2 to 342.0 ps at SS, 188.8 to
+       231.3 ps at FF, four taps
    * - DR-8
      - An MB enters ``wb_fifo`` as 8 luma then 8 chroma tiles. The scheduler
        sends a chroma burst first, and the W data at the FIFO head (luma
@@ -143,8 +145,8 @@ been run yet.
      - Gates at the leaves, every gated net listed, gated branches balanced
        by buffers before repair, a 40 ps target counting macro clock pins.
      - own skew script on the placed and routed design
-     - not yet run. Trial tree of P3: 68 ps on ``pclk``, 50 ps on ``mclk``
-       (estimates)
+     - pass on R6: ``pclk`` 55.7 ps, ``mclk`` 32.2 ps at SS; 42.5 and
+       16.0 ps at FF
    * - DR-12
      - Two bits of one write pointer take 1.00 ns and 0.05 ns. With 80 ps of
        launch skew and 80 ps of skew at the synchronizers they arrive up to
@@ -154,7 +156,8 @@ been run yet.
      - Multi-bit Gray and handshake crossings launched on ``pclk`` are
        bounded at 0.8 ns, others at 1.0 ns.
      - placement timing report (crossing paths)
-     - no failing path in P3 (TNS 0 on every clock). Sign-off: not yet run
+     - no failing path in P3 (TNS 0 on every clock). Sign-off crossings
+       and slack checks: pass on R5
    * - DR-13
      - The macro row is 292.75 um wide in a core of about 295 um. With
        somewhat fewer cells than estimated the core becomes narrower than
@@ -168,7 +171,7 @@ been run yet.
      - ``scripts/check_floorplan.py``, global routing overflow of the
        placement run
      - floorplan check: pass, 45.4 um to spare beside the row. Global
-       routing: not yet run
+       routing: no overflow after rip-up in every routed run (R1 to R6)
    * - PR-1
      - Bank bits XORed with the MB row: a 4:2:0 8-bit chroma line block
        holds the chroma of two MB rows, which got different XOR values, so
@@ -263,7 +266,8 @@ been run yet.
        chain to the domain whose chains are longest.
      - scan shift simulation, floorplan check
      - simulation: all 24 chains flushed, on a trial stitch at 16 window
-       entries. Floorplan check of a stitched placement: not yet run
+       entries. Floorplan check of the stitched and routed R6: see the
+       full sign-off run in "Second routed pass"
    * - IM-5
      - Message model: an ``mclk`` reset after two writes to one tile had
        their B, then a ``pclk`` reset during the rewrite. The memory side
@@ -285,10 +289,10 @@ been run yet.
        the logic behind them, so case analysis on ``test_mode`` cannot cut
        the pin.
      - medium
-     - Keep the bypass mux a cell of its own in ``dpb_reset_sync``, as in
-       the APB clock mux.
-     - sign-off crossings check
-     - open
+     - The bypass mux is an inverter and an AO22 from the kit inside
+       ``dpb_reset_sync``, as in the APB clock mux (795f3a9).
+     - sign-off crossings check, run R3
+     - pass, no reset path outside its entries
    * - IM-7
      - Reasoning about the write-back FIFO after an ``mclk`` restart: the
        pixel side returns to RUN about two cycles before the reloaded free
@@ -301,3 +305,23 @@ been run yet.
        positions), which failed in round 5 before the fix and passes at
        78ea456
      - fixed
+   * - IM-8
+     - Sign-off hold in ``shift`` on run R1: -59.9 ps at FF on 1,705
+       endpoints, crossings between clock domains that become ``scan_clk``
+       paths when every register shifts. The flow read the functional SDC
+       and never repaired them.
+     - medium
+     - The flow reads a layout SDC with ``test_mode`` and ``scan_en`` free,
+       so one repair covers the three modes, and pads the scan inputs'
+       hold by 30 ps (9403eb8, 1da1366).
+     - sign-off slack check, runs R2 and R3
+     - pass on R2 but for three chain heads at -9 ps on R3; see the full
+       run on R5
+   * - IM-9
+     - Bench phase of ``reset_mclk`` that holds 32 tiles without a write
+       response through an ``mclk`` restart: a held tile was overwritten in
+       round 5 (finding IM-7 confirmed).
+     - high
+     - As IM-7 (78ea456).
+     - ``reset_mclk``
+     - pass

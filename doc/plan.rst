@@ -800,18 +800,20 @@ Clock trees
 
 Each PLL clock runs from its pin through its OCC into a buffered trunk on M6
 and M7 with double width and double spacing. The ``pclk`` trunk rises from
-the south-east corner and ends in six taps: four along the north band, about
-74 um apart, one over the middle of the macro row for the channel registers,
-and one in the south band. With about 17,440 sinks in run P3 (flops and
-macro clock pins), each tap drives about 2,900, which three levels of about
-15 reach. The ``mclk`` trunk runs west
-along the south band to two taps. Clock buffers and the OCC cells are SLVT.
+the south-east corner and ends in four taps: one in the south band, and three
+columns of equal sink count over the macro row and the north band, fed from
+a junction at the height of the north band along the east side of the macro
+row. With about 17,440 sinks (flops and macro clock pins), each tap drives
+4,160 to 4,950. The tree builder balances each tap alone, so delay buffers
+ahead of the early taps bring their register spans within 8 ps of each
+other at SS, timed on global routes. The ``mclk`` trunk runs along the south
+band to one tap. Clock buffers and the OCC cells are SLVT.
 
 Clock gates are placed at the leaves next to their registers, every gated net
 is listed for the tree builder, and gated branches are balanced against free
 ones by inserted buffers before timing repair. Macro clock pins are hung on
-the register tree after clock tree synthesis, so they are balanced with the
-flops.
+the register tree after clock tree synthesis, each with a buffer of its own
+fed one leaf level up, so they are balanced with the flops.
 
 .. list-table:: Insertion from the PLL pin to the sink
    :header-rows: 1
@@ -822,6 +824,7 @@ flops.
      - Taps and tree (planned)
      - Total (planned)
      - Trial tree, run P3
+     - Routed, run R6, SS
      - Limit
    * - ``pclk``
      - 70 ps
@@ -829,6 +832,7 @@ flops.
      - 220 ps
      - 390 ps
      - 284 to 352 ps
+     - 286.2 to 342.0 ps
      - 420 ps
    * - ``mclk``
      - 70 ps
@@ -836,6 +840,7 @@ flops.
      - 180 ps
      - 300 ps
      - 238 to 288 ps
+     - 248.2 to 280.4 ps
      - 420 ps
 
 The OCC's 70 ps covers its pulse gate and OR even in LVT (31.6 ps and
@@ -848,8 +853,9 @@ tree builder's target of 40 ps and below the 80 ps limit.
 The tree builder's skew target is 40 ps, half the 80 ps limit, which leaves
 40 ps for the macro clock pins hung on after the tree and for the difference
 between the tree builder's estimate and the extracted parasitics. Skew is
-counted over flops and macro clock pins alike. The clock tree has not been
-built yet, so the project's own insertion and skew scripts have not run.
+counted over flops and macro clock pins alike. On the routed and extracted
+run R6, ``scripts/clock_report.tcl`` measured 55.7 ps of skew on ``pclk`` and
+32.2 ps on ``mclk`` at SS, and 42.5 and 16.0 ps at FF.
 
 Power grid
 ----------
@@ -949,8 +955,8 @@ generation and that a request waiting on a fill always completes.
 11,766,532 states in 103 s and ``dpb_cache_pipeline`` 140,308 states in 7 s.
 The rules that the models decided, their counterexamples and what each model
 leaves out are in "Protocol models". The restart handshake above follows
-those rules (commit 2b4e581), except that the RTL does not yet complete the
-rewritten tiles through a later ``pclk`` reset.
+those rules (commit 2b4e581), and the RTL completes the rewritten tiles
+through a later ``pclk`` reset from commit a4de68a on.
 
 Targets
 -------
@@ -965,12 +971,12 @@ Targets
    * - Setup and hold
      - closed in ``func``, ``shift``, ``capture`` at SS and FF, 5% OCV
      - sign-off
-     - not yet run
+     - met in every mode and corner on R5 (sign-off slack check, 57 of 57)
    * - Crossings
      - 0.8 ns for multi-bit Gray and handshake crossings launched on
        ``pclk``, 1.0 ns elsewhere
      - sign-off
-     - not yet run
+     - met on R5 (sign-off crossings and slack checks)
    * - Trial netlist
      - placed WNS within 5% of the period at SS with scan and clock gates
      - placement timing report
@@ -979,38 +985,40 @@ Targets
    * - Insertion delay
      - at most 420 ps, PLL pin to every ``pclk`` and ``mclk`` sink
      - own script
-     - not yet run. Trial tree of P3: 284 to 352 ps and 238 to 288 ps
-       (estimates)
+     - R6: ``pclk`` 286.2 to 342.0 ps, ``mclk`` 248.2 to 280.4 ps at SS
    * - Skew
      - at most 80 ps within ``pclk`` and within ``mclk``
      - own script
-     - not yet run. Trial tree of P3: 68 ps and 50 ps (estimates)
+     - R6: 55.7 ps and 32.2 ps at SS, 42.5 ps and 16.0 ps at FF
    * - Utilization
      - 53% at the floorplan
      - floorplan check
-     - 53.0% in P3 (floorplan check passes), 54.2% after placement
+     - 53.0% at the floorplan of R6 (floorplan check passes)
    * - Static IR drop
      - 3% per rail
      - sign-off
-     - not yet run, planned 1.1%
+     - 2.14% (14.9 mV) on R6, after M5 straps were added over the
+       register files, whose rails the core's straps cross at most once
+       (4.69% on R5)
    * - SLVT
      - at most 35% of cells
      - own script
-     - 4.9% in P3 (placement report), own script not yet run
+     - 4.1% of 125,000 cells on R6 (``scripts/check_slvt.py``)
    * - Scan
      - every chain at most 1,400 flops, one domain each
      - floorplan check, scan shift simulation
-     - 24 chains, at most 1,090 flops in the trial stitch, all 24 flushed
-       by the shift simulation. P3 was placed without chains.
+     - 24 chains, at most 1,090 flops on R6, one domain each (floorplan
+       check)
    * - Cells
      - at synthesis at most 1.5 times the sign-off size setting of 96,000
        cells (twice the planned 48,000), so 144,000
      - sign-off and flow report
-     - 103,326 at synthesis and 113,533 placed in P3, within 144,000
+     - 104,591 at synthesis (78ea456) and 125,000 after routing in R6,
+       within 144,000
    * - Throughput
      - ``mb_cycles`` at most 240, ``hit_cycles`` at most 8
      - bench
-     - 229 and 8 (commit 5804419)
+     - 229 and 8 (commit e13102b)
 
 .. list-table:: Verification results
    :header-rows: 1

@@ -71,6 +71,56 @@ stage did not produce the figure.
      - 0 (router)
      - 18,574
      - 123,367
+   * - R2
+     - 9403eb8 with fill in every Vt; layout SDC, port buffers
+     - routed, extracted
+     - SS +15.1 / +165.2 / +669.3; FF +247.0 / +360.2 / +735.6
+     - 0
+     - FF +16.5 (pclk), +12.7 (mclk)
+     - 0
+     - 0 (router); sign-off DRC 0 beyond stock
+     - -
+     - -
+   * - R3
+     - 2b9803f, write-back FIFO fix
+     - routed, extracted
+     - SS +53.6 / +149.4 / +641.5; FF +258.8 / +344.6 / +724.9
+     - 0
+     - FF +14.2 (pclk), +14.4 (mclk)
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - R4
+     - a10a17d, scan input hold pad
+     - routed, extracted
+     - SS +33.4 / +133.4 / +641.4; FF +246.5 / +349.7 / +724.9
+     - 0
+     - FF +16.1 (pclk), +12.2 (mclk)
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - R5
+     - fd3a493, four-tap pclk trunk
+     - routed, extracted
+     - SS +35.8 / +136.2 / +506.6; FF +229.3 / +337.2 / +660.6
+     - 0
+     - FF +13.8 (pclk), +18.2 (mclk)
+     - 0
+     - 0 (router)
+     - -
+     - 125,081
+   * - R6
+     - f34ca67, M5 straps over the register files
+     - routed, extracted
+     - SS +55.3 / +139.7 / +502.6; FF +247.3 / +339.5 / +656.6
+     - 0
+     - FF +9.8 (pclk), +18.1 (mclk)
+     - 0
+     - 0 (router)
+     - -
+     - 125,000
 
 Records:
 
@@ -78,3 +128,5 @@ Records:
   the APB clock mux.
 - ``first_routed_pass.rst``: runs P4 and R1, the clock trees, routing and the
   first sign-off run.
+- ``second_routed_pass.rst``: runs R2 to R5, the fixes of the sign-off
+  failures on R1, the four-tap trunk and the full sign-off run on R5.
