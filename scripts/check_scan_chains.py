@@ -212,9 +212,9 @@ class Tracer:
             if driver is None or driver[0] == "port":
                 return driver, inversions
             master = self.design.masters[driver[0]]
-            if not re.match(r"^(BUF|INV|HB)", master):
+            if not re.match(r"^(BUF|INV|CKINV|HB)", master):
                 return driver, inversions
-            if master.startswith("INV"):
+            if master.startswith(("INV", "CKINV")):
                 inversions += 1
             inputs = [n for p, n in self.design.pins[driver[0]].items()
                       if self.direction(driver[0], p) == "INPUT"]
