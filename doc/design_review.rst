@@ -70,9 +70,8 @@ which are recorded under runs/.
        of its budget
      - RTL: pass, 10 ``pclk`` and 10 ``mclk`` captures. The simulation
        fails on a falling-edge scan enable and on a one-pulse window.
-       Routed netlist of R6 (``tools/occ_netlist_sim.sh``): see the full
-       sign-off run in "Second routed pass"; pass on the synthesized and
-       the placed netlist
+       Netlist (``tools/occ_netlist_sim.sh``): pass on the synthesized,
+       the placed and the routed netlist of R6
    * - DR-5
      - A request for slot 3 waits on a fill. Slot 3 is rewritten and the
        fill dropped, so the in-order response port stalls for good. A miss
@@ -266,8 +265,8 @@ which are recorded under runs/.
        chain to the domain whose chains are longest.
      - scan shift simulation, floorplan check
      - simulation: all 24 chains flushed, on a trial stitch at 16 window
-       entries. Floorplan check of the stitched and routed R6: see the
-       full sign-off run in "Second routed pass"
+       entries. On the routed R6: all 24 chains flushed, floorplan check 77
+       of 77, scan chain check 220 of 220
    * - IM-5
      - Message model: an ``mclk`` reset after two writes to one tile had
        their B, then a ``pclk`` reset during the rewrite. The memory side
@@ -315,8 +314,8 @@ which are recorded under runs/.
        so one repair covers the three modes, and pads the scan inputs'
        hold by 30 ps (9403eb8, 1da1366).
      - sign-off slack check, runs R2 and R3
-     - pass on R2 but for three chain heads at -9 ps on R3; see the full
-       run on R5
+     - three chain heads at -9 ps on R3; met in every mode and corner in
+       the full sign-off runs on R5 and R6
    * - IM-9
      - Bench phase of ``reset_mclk`` that holds 32 tiles without a write
        response through an ``mclk`` restart: a held tile was overwritten in

@@ -1027,11 +1027,11 @@ Targets
      - Run on
      - Result
    * - Testbench, 12 runs (sign-off bench check)
-     - RTL of commit 5804419, testbench before commit 643a230
+     - RTL of commit 78ea456, testbench of e13102b
      - all pass
    * - Coverage (sign-off coverage check)
      - RTL
-     - 99.9% of lines, 99.6% of branches
+     - 99.7% of lines, 99.7% of branches
    * - Mutants (sign-off mutants check)
      - RTL, testbench before commit 643a230
      - passes the bar with 9 survivors. 4 of them act only in test mode
@@ -1043,16 +1043,20 @@ Targets
      - pass, 0 unknown control output samples in 800
    * - OCC simulation
      - RTL
-     - pass, 10 ``pclk`` and 10 ``mclk`` captures. Not yet run on the netlist
+     - pass, 10 ``pclk`` and 10 ``mclk`` captures, on the RTL and on the
+       routed netlist of R6
    * - Scan shift simulation
      - trial stitch at 16 window entries
      - all 24 chains flushed at their exact lengths
    * - ``make model``
      - both models
      - no error
-   * - Hold, clock tree, routing, sign-off timing, IR
-     -
-     - not yet run
+   * - Full sign-off run (``make signoff``)
+     - layout R6
+     - 27 checks pass, among them timing in every mode and corner, DRC,
+       LVS, IR, the RTL check and the gate-level runs. ``clocks`` fails on
+       the OCC registers that hang on the clock ports, and ``record`` had
+       no row of figures. See "Second routed pass" under runs/.
 
 The first synthesis gave a cell count far from 48,000, so ``WINDOW_ENTRIES``
 went to 12 and the planned size was corrected to the measured one, as

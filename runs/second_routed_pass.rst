@@ -204,3 +204,54 @@ flow's own report counts one ``scan_clk`` hold miss of -4.7 ns at the APB
 clock mux, a clock-gating check of ``test_mode`` against ``scan_clk`` that
 exists only with ``test_mode`` free; every sign-off mode holds ``test_mode``
 constant.
+
+Full sign-off run on R6
+-----------------------
+
+``make signoff`` on R6 (configuration of 1fc5192, 2 h 6 min with four jobs)
+ended in SIGNOFF FAIL: 27 checks passed, ``frozen``, ``antenna``,
+``rebuilt``, ``levels`` and ``faults`` had nothing to judge, and two failed::
+
+  FAIL  clocks   tree/func: mclk, pclk: drives 4 registers with no tree between
+                 (the same in shift and capture)
+  ERROR record   runs/signoff.csv has no row for dpb
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on R6
+   * - slack
+     - 57 of 57 items: setup and hold met in func, shift and capture at SS,
+       TT and FF; worst setup +51.6 ps, worst hold +13.3 ps
+   * - electrical, corners, parasitics
+     - pass (19 of 19, 14 of 14, 3 of 3)
+   * - crossings, structure, sdc, constrained, exceptions
+     - pass (15 of 15, 7 of 7, 35 of 35, 26 of 26, 3 of 3)
+   * - drc
+     - pass, no marker beyond the stock rules in 154 windows (53,277
+       markers in stock rules, not judged)
+   * - lvs, equiv, rtl
+     - pass; 19 of 77,382 RTL compare points rest on random runs
+   * - ir
+     - pass, VDD 2.01% (14.1 mV), VSS 2.14% (14.9 mV)
+   * - gatesim
+     - pass, 24 of 24
+   * - bench, coverage, mutants, goals
+     - pass; ``mb_cycles`` 229, ``hit_cycles`` 8, mutants 86.7% and
+       80.0% with 8 survivors
+   * - routing, grid, macros, placement, power, size, design, lock
+     - pass
+   * - clocks
+     - fail: the four OCC registers of each PLL clock hang on the port net
+   * - record
+     - error: no row of figures yet
+
+The project's scripts after it, on the same layout: floorplan check 77 of
+77, scan chain check 220 of 220 (after the fix of 5ce9d28; 23 chains failed
+before it, since the check did not follow the clock inverters that repair
+used in the ``scan_en`` tree), SLVT 4.06%, scan shift simulation of all 24
+chains, OCC simulation on the RTL and on the routed netlist, and the
+four-state reset check, all passing. The early sign-off on the placed R6
+passed ``sdc`` 35 of 35, ``constrained`` 26 of 26 and ``exceptions`` 3 of 3.
+
