@@ -1,0 +1,2 @@
+name,figure,value
+dpb,synth_cells,104581
