@@ -80,3 +80,6 @@ define run_equiv
 	@echo "equiv: proving $(EQUIV_NETLIST) against the RTL"
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
 endef
+
+# Clock insertion and skew of the routed design at one corner, SS or FF
+clock_report = DESIGN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CORNER=$(1) laypnr -exit scripts/clock_report.tcl
