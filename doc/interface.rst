@@ -328,6 +328,35 @@ Ordering rules:
   other than OKAY sets ``IRQ_STATUS.WR_ERR`` and counts in ``WR_ERR_COUNT``;
   the tile is not written again.
 
+Burst scheduling
+~~~~~~~~~~~~~~~~
+
+The scheduler groups bursts by DRAM bank and row. For this purpose the DRAM
+has 16 banks, selected by address bits 13:10 after the XOR of the picture
+map, and a row of a bank holds the addresses that share bits 39:16. A burst
+opens a row when the last burst to its bank, read or write, was in another
+row.
+
+The four tiles of a line block share one bank and one row, and the
+write-back FIFO presents a macroblock's tiles line block by line block.
+Grouped by bank and row, a line block's tiles therefore open at most one
+row, which is one open in every four tile writes. Fills leave in request
+order, so they cannot be grouped, and they can come between two tiles of one
+line block only where the scheduler turns from writes to reads. It keeps one
+direction for up to eight bursts, which is two line blocks of tiles, so at
+most one line block in two is split, and each split costs at most one more
+open. The bound is therefore three opens in every eight tile writes:
+
+- In the sustained workload, at most 37.5% of the tile writes open a row.
+
+The testbench counts the opens in its AXI memory, in the order in which the
+bursts are accepted, and its workload run (``test=workload``) prints the
+share as ``write_row_open_percent`` and fails above the bound. It also
+prints ``read_row_open_percent`` for the fills, which follows the
+reference pattern and has no bound. The workload run measured 28% for the
+tile writes (432 of 1,536) and 97% for the fills (1,131 of 1,169), both on
+the RTL and on the routed netlist of layout R6.
+
 APB register port (west, ``apb_clk``)
 -------------------------------------
 
@@ -460,6 +489,61 @@ No port accepts a transfer while the logic behind it is in reset or flushing:
 every ready and valid output of a domain is low from the assertion of its
 reset until the domain can take the transfer. A transfer offered at the first
 rising edge after that is accepted normally.
+
+Test mode
+---------
+
+This section gives what you see at the ports in the test modes. The OCC
+programming note gives the sequences. A block that is put into test mode
+from functional operation, without a scan load, keeps its state, so the
+effect of each clock edge can be seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - What the ports show
+   * - ``test_mode`` 1, ``scan_en`` 0, no fall of ``scan_en``
+     - The ``pclk`` and ``mclk`` domains get no clock edge. Every output of
+       the north ports and of AXI holds its value, whatever ``pclk`` and
+       ``mclk`` do, and their inputs are not sampled.
+   * - A fall of ``scan_en`` with ``test_mode`` 1
+     - Each fast domain gets exactly two rising edges of its PLL clock and
+       then none. Its outputs move as they would over two cycles of
+       functional operation with the same inputs, and hold again.
+   * - ``test_mode`` 1
+     - The APB port is clocked by ``scan_clk`` alone. An access driven on
+       ``apb_clk`` is not taken, and while ``scan_clk`` is stopped the APB
+       outputs hold their values. Note that ``apb_pready`` can stay high
+       from an idle cycle, so you must clock an access with ``scan_clk``.
+
+Each OCC opens and closes its PLL path only on a falling edge of its PLL
+clock. When ``test_mode`` rises, the domain gets no rising edge after the
+first falling edge that follows the rise. When ``test_mode`` falls with
+``scan_en`` 0, the first rising edge that reaches the domain is the one after
+the first falling edge that follows the fall. A rising edge between the fall
+of ``test_mode`` and that falling edge never reaches the domain. Change
+``test_mode`` only while ``scan_clk`` and ``apb_clk`` are low, because the
+APB clock switch is a static mux.
+
+In test mode the reset synchronizers are bypassed, and each reset pin drives
+the synchronous resets of its domain. A domain resets at the first edge that
+it gets with its pin low, so every ready and valid output of the north ports
+is low after a capture with ``pclk_rst_n`` low, and every AXI valid and ready
+output is low after a capture with ``mclk_rst_n`` low. A domain is out of
+reset at the first edge after its pin rises, with no synchronizer delay. An
+APB access whose setup edge is the first ``scan_clk`` edge after
+``apb_rst_n`` rises therefore completes in its first access cycle. The OCCs
+ignore the reset pins in test mode.
+
+The ``regs`` run of the testbench checks the table, the opening of the PLL
+paths when ``test_mode`` falls, and the resets, after its functional tests
+and without a scan load. It records a held reference stream and pending
+fills in functional operation, puts the same state into test mode, and
+compares the ports after each capture with the functional record two edges
+further on. The closing of the PLL paths when ``test_mode`` rises is not
+checked there, because the held stream does not move at that point. Shift
+is not simulated either, because scan flops exist only in the netlist.
 
 Throughput
 ----------

@@ -72,4 +72,33 @@ module dpb_apb_master (
     busy = 0;
   endtask
 
+  // Offer one access for a number of access-phase edges and withdraw it if
+  // pready stays low, for a slave whose clock is stopped
+  task automatic offer(input bit write, input bit [11:0] address, input bit [31:0] data, input int cycles,
+                       output bit answered);
+    busy = 1;
+    answered = 0;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    psel = 1;
+    penable = 0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    penable = 1;
+    repeat (cycles) begin
+      @(posedge clk);
+      if (pready === 1'b1) begin
+        answered = 1;
+        break;
+      end
+    end
+    #(DRIVE_DELAY);
+    psel = 0;
+    penable = 0;
+    busy = 0;
+  endtask
+
 endmodule

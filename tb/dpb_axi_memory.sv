@@ -56,6 +56,12 @@ module dpb_axi_memory
   int  read_error_percent = 0;
   int  write_error_percent = 0;
 
+  // While paused the memory takes no transfer and checks nothing, and drives
+  // arready from paused_arready alone. The test-mode phase uses it, because
+  // the block's mclk domain then moves only at capture pulses.
+  bit  paused = 0;
+  bit  paused_arready = 0;
+
   // storage
   dram_image store = new();
 
@@ -114,6 +120,23 @@ module dpb_axi_memory
   logic [57:0] aw_held;
   bit          w_waiting;
   logic [288:0] w_held;
+
+  // DRAM row use, in the order the bursts are accepted: a burst opens a row
+  // when its bank (address bits 13:10) last served another row (bits 39:16)
+  bit [23:0] bank_row [16];
+  bit        bank_open [16];
+  int        read_bursts;
+  int        read_row_opens;
+  int        write_bursts;
+  int        write_row_opens;
+
+  function automatic bit open_row(bit [39:0] address);
+    bit opened;
+    opened = !bank_open[address[13:10]] || bank_row[address[13:10]] != address[39:16];
+    bank_open[address[13:10]] = 1;
+    bank_row[address[13:10]] = address[39:16];
+    return opened;
+  endfunction
 
   int errors;
 
@@ -200,7 +223,15 @@ module dpb_axi_memory
 
   always @(posedge clk) begin
     cycle++;
-    if (!rst_n) begin
+    if (paused) begin
+      #(DRIVE_DELAY);
+      arready = paused_arready;
+      awready = 0;
+      wready = 0;
+      bvalid = 0;
+      rvalid = 0;
+      rlast = 0;
+    end else if (!rst_n) begin
       // Drop every transfer with the NoC port reset
       read_queue.delete();
       address_queue.delete();
@@ -267,6 +298,10 @@ module dpb_axi_memory
         end
         read_queue.push_back(burst);
         reads_accepted++;
+        read_bursts++;
+        if (open_row(araddr)) begin
+          read_row_opens++;
+        end
       end
 
       // Accept a write address
@@ -284,6 +319,10 @@ module dpb_axi_memory
         address_queue.push_back(request);
         issued_writes.push_back(request);
         writes_accepted++;
+        write_bursts++;
+        if (open_row(awaddr)) begin
+          write_row_opens++;
+        end
       end
 
       // Accept write data

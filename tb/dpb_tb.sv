@@ -14,6 +14,7 @@ module dpb_tb;
   localparam int WAKE_LIMIT = 40;
   localparam int SLOT_WAIT_LIMIT = 1;
   localparam int MB_CYCLE_LIMIT = 240;
+  localparam int WRITE_ROW_OPENS_PER_8 = 3;
 
   // clocks, resets and test controls
   real         pclk_period = 1.0;
@@ -143,8 +144,14 @@ module dpb_tb;
     .rlast   (axi_rlast)
   );
 
+  // The APB master follows the clock of the block's APB domain
+  bit   apb_master_on_scan = 0;
+  logic apb_master_clk;
+
+  assign apb_master_clk = apb_master_on_scan ? scan_clk : apb_clk;
+
   dpb_apb_master u_apb (
-    .clk     (apb_clk),
+    .clk     (apb_master_clk),
     .rst_n   (apb_rst_n),
     .psel    (apb_psel),
     .penable (apb_penable),
@@ -186,10 +193,17 @@ module dpb_tb;
     end
   end
 
+  // The test-mode phase stops apb_clk and scan_clk low and gives scan_clk
+  // pulses of its own while scan_clock_on is clear
+  bit apb_clock_on = 1;
+  bit scan_clock_on = 1;
+
   initial begin
     #1.113;
     forever begin
-      apb_clk = 1;
+      if (apb_clock_on) begin
+        apb_clk = 1;
+      end
       #(APB_PERIOD / 2);
       apb_clk = 0;
       #(APB_PERIOD / 2);
@@ -199,9 +213,13 @@ module dpb_tb;
   initial begin
     #2.371;
     forever begin
-      scan_clk = 1;
+      if (scan_clock_on) begin
+        scan_clk = 1;
+      end
       #(SCAN_PERIOD / 2);
-      scan_clk = 0;
+      if (scan_clock_on) begin
+        scan_clk = 0;
+      end
       #(SCAN_PERIOD / 2);
     end
   end
@@ -464,9 +482,20 @@ module dpb_tb;
     end
   endfunction
 
-  // North ports: handshakes, checks and drivers, once per pclk edge
+  // North ports: handshakes, checks and drivers, once per pclk edge. A test
+  // phase that drives the ports itself sets north_manual.
+
+  bit north_manual = 0;
 
   always @(posedge pclk) begin
+    if (north_manual) begin
+      pclk_cycle++;
+    end else begin
+      north_edge();
+    end
+  end
+
+  task automatic north_edge();
     bit ref_req_fire;
     bit ref_rsp_fire;
     bit rec_fire;
@@ -492,7 +521,7 @@ module dpb_tb;
     end
     any_ready = ref_req_ready === 1'b1 || ref_rsp_valid === 1'b1 || rec_ready === 1'b1 || ngb_req_ready === 1'b1
                 || ngb_rsp_valid === 1'b1 || dbk_wr_ready === 1'b1 || dbk_rd_ready === 1'b1 || dbk_rsp_valid === 1'b1;
-    if ((pclk_low_edges >= 2 || (pclk_rst_n && pclk_release_edges <= 2)) && any_ready) begin
+    if (!test_mode && (pclk_low_edges >= 2 || (pclk_rst_n && pclk_release_edges <= 2)) && any_ready) begin
       fail($sformatf("pclk port ready or valid high at pclk cycle %0d, %0d edges after pclk_rst_n rose (0: still low)",
                      pclk_cycle, pclk_release_edges));
     end
@@ -782,7 +811,7 @@ module dpb_tb;
     ref_rsp_ready = chance(north_ready_percent);
     ngb_rsp_ready = chance(north_ready_percent);
     dbk_rsp_ready = chance(north_ready_percent);
-  end
+  endtask
 
   // Other domains: reset checks
 
@@ -797,7 +826,7 @@ module dpb_tb;
       mclk_release_edges = 0;
       mclk_low_edges++;
     end
-    if ((mclk_low_edges >= 2 || (mclk_rst_n && mclk_release_edges <= 2))
+    if (!test_mode && (mclk_low_edges >= 2 || (mclk_rst_n && mclk_release_edges <= 2))
         && (axi_awvalid === 1'b1 || axi_wvalid === 1'b1 || axi_arvalid === 1'b1 || axi_rready === 1'b1 || axi_bready === 1'b1)) begin
       fail($sformatf("AXI valid or ready high at mclk cycle %0d, %0d edges after mclk_rst_n rose (0: still low)",
                      mclk_cycle, mclk_release_edges));
@@ -815,7 +844,7 @@ module dpb_tb;
       apb_release_edges = 0;
       apb_low_edges++;
     end
-    if ((apb_low_edges >= 2 || (apb_rst_n && apb_release_edges <= 2)) && apb_psel && apb_penable
+    if (!test_mode && (apb_low_edges >= 2 || (apb_rst_n && apb_release_edges <= 2)) && apb_psel && apb_penable
         && apb_pready === 1'b1) begin
       fail($sformatf("APB pready high at apb_clk cycle %0d, %0d edges after apb_rst_n rose (0: still low, for %0d edges)",
                      apb_cycle, apb_release_edges, apb_low_edges));
@@ -1129,6 +1158,8 @@ module dpb_tb;
     $display("[%0t] %s: AXI %0d reads, %0d writes, %0d read errors, %0d write errors, %0d reads beside open writes",
              $realtime, test_name, u_memory.reads_accepted, u_memory.writes_accepted, u_memory.read_errors,
              u_memory.write_errors, u_memory.read_write_overlaps);
+    $display("[%0t] %s: DRAM rows opened by %0d of %0d reads and %0d of %0d tile writes", $realtime, test_name,
+             u_memory.read_row_opens, u_memory.read_bursts, u_memory.write_row_opens, u_memory.write_bursts);
     if (reason != "") begin
       fail(reason);
     end
@@ -1156,6 +1187,400 @@ module dpb_tb;
     #(limit_us * 1000.0);
     finish_test($sformatf("watchdog: run not finished after %0.1f us", limit_us));
   end
+
+  // Test mode at the ports
+
+  typedef logic [264:0] pclk_view_t;
+  typedef logic [44:0]  mclk_view_t;
+
+  pclk_view_t pclk_trace [$];
+  mclk_view_t mclk_trace [$];
+  bit         pclk_trace_on = 0;
+  bit         mclk_trace_on = 0;
+  int         trace_length = 40;
+
+  function automatic pclk_view_t pclk_view();
+    return {ref_rsp_valid, ref_rsp_last, ref_rsp_data, ref_req_ready, rec_ready, ngb_req_ready, dbk_wr_ready,
+            dbk_rd_ready, ngb_rsp_valid, dbk_rsp_valid};
+  endfunction
+
+  function automatic mclk_view_t mclk_view();
+    return {axi_arvalid, axi_araddr, axi_awvalid, axi_wvalid, axi_rready, axi_bready};
+  endfunction
+
+  // Record the ports after each edge of a functional run, for comparison
+  always @(posedge pclk) begin
+    if (pclk_trace_on) begin
+      #0.1;
+      pclk_trace.push_back(pclk_view());
+      if (pclk_trace.size() >= trace_length) begin
+        pclk_trace_on = 0;
+      end
+    end
+  end
+
+  always @(posedge mclk) begin
+    if (mclk_trace_on) begin
+      #0.1;
+      mclk_trace.push_back(mclk_view());
+      if (mclk_trace.size() >= trace_length) begin
+        mclk_trace_on = 0;
+      end
+    end
+  end
+
+  // Queue the stream of the test-mode phase: two 32-row hits of slot 1 and
+  // two misses of slot 2, all accepted while the responses are held
+  task automatic queue_held_stream(string label);
+    int cycles;
+    program_slot(2, model.slots[2]);
+    wait_writes(20000);
+    north_ready_percent = 0;
+    u_memory.ready_percent = 0;
+    traffic.push_reference(1, 0, 32, 0, 16, 32, 0, -1);
+    traffic.push_reference(1, 1, 48, 0, 16, 32, 0, -1);
+    traffic.push_reference(2, 0, 72, 17, 16, 8, 0, -1);
+    traffic.push_reference(2, 1, 104, 9, 16, 8, 0, -1);
+    cycles = 0;
+    while (traffic.ref_queue.size() > 0 && cycles < 2000) begin
+      @(posedge pclk);
+      cycles++;
+    end
+    if (traffic.ref_queue.size() > 0) begin
+      fail($sformatf("%s: %0d requests of the held stream not accepted", label, traffic.ref_queue.size()));
+    end
+    wait_pclk(300);
+    if (axi_arvalid !== 1'b1) begin
+      fail($sformatf("%s: no fill waits on AR with arready held low", label));
+    end
+  endtask
+
+  // Record both domains from the edge that first sees ready high
+  task automatic record_stream();
+    pclk_trace.delete();
+    mclk_trace.delete();
+    u_memory.read_latency_min = 80;
+    u_memory.read_latency_max = 80;
+    @(negedge pclk);
+    north_ready_percent = 100;
+    pclk_trace_on = 1;
+    @(negedge mclk);
+    u_memory.ready_percent = 100;
+    mclk_trace_on = 1;
+    wait (!pclk_trace_on && !mclk_trace_on);
+    wait_north_idle(20000);
+    u_memory.read_latency_min = 6;
+    u_memory.read_latency_max = 6;
+    begin
+      int pclk_moves;
+      int mclk_moves;
+      pclk_moves = 0;
+      mclk_moves = 0;
+      for (int k = 1; k <= 20; k++) begin
+        pclk_moves += pclk_trace[k] !== pclk_trace[k - 1];
+        mclk_moves += mclk_trace[k] !== mclk_trace[k - 1];
+      end
+      $display("[%0t] %s: functional trace recorded, the ports moved at %0d of 20 pclk and %0d of 20 mclk edges",
+               $realtime, test_name, pclk_moves, mclk_moves);
+    end
+  endtask
+
+  task automatic scan_pulse();
+    scan_clk = 1;
+    #(SCAN_PERIOD / 2);
+    scan_clk = 0;
+    #(SCAN_PERIOD / 2);
+  endtask
+
+  // Hand the north ports and AXI to the phase, stop scan_clk low and raise
+  // test_mode while apb_clk is low as well
+  task automatic enter_test_mode();
+    north_manual = 1;
+    irq_check = 0;
+    ref_req_valid = 0;
+    rec_valid = 0;
+    ngb_req_valid = 0;
+    dbk_wr_valid = 0;
+    dbk_rd_valid = 0;
+    ref_rsp_ready = 0;
+    ngb_rsp_ready = 0;
+    dbk_rsp_ready = 0;
+    u_memory.paused_arready = 0;
+    u_memory.paused = 1;
+    @(negedge scan_clk);
+    scan_clock_on = 0;
+    @(negedge apb_clk);
+    #0.4;
+    test_mode = 1;
+    #20.0;
+    $display("[%0t] %s: test_mode raised with scan_clk stopped", $realtime, test_name);
+  endtask
+
+  // One capture with scan_clk stopped: scan_en high, then low for the pulses
+  task automatic capture();
+    #0.3;
+    scan_en = 1;
+    #20.0;
+    scan_en = 0;
+    #30.0;
+  endtask
+
+  // Check that a domain does not move for a number of its PLL edges
+  task automatic check_frozen(string label, pclk_view_t pclk_expected, mclk_view_t mclk_expected, int edges);
+    for (int k = 0; k < edges; k++) begin
+      @(posedge pclk);
+      #0.1;
+      if (pclk_view() !== pclk_expected) begin
+        fail($sformatf("%s: pclk ports moved at PLL edge %0d without a capture", label, k + 1));
+        return;
+      end
+      if (mclk_view() !== mclk_expected) begin
+        fail($sformatf("%s: mclk ports moved without a capture", label));
+        return;
+      end
+    end
+  endtask
+
+  // Run an APB access on scan pulses and return its wait count
+  task automatic scan_access(bit write, bit [11:0] address, bit [31:0] data, output bit [31:0] read_data,
+                             output int waits);
+    bit error;
+    bit done;
+    int pulses;
+    done = 0;
+    fork
+      begin
+        u_apb.access(write, address, data, read_data, error, waits);
+        done = 1;
+      end
+    join_none
+    pulses = 0;
+    while (!done && pulses < 20) begin
+      scan_pulse();
+      pulses++;
+    end
+    if (!done) begin
+      fail($sformatf("APB access to %03h on scan_clk not finished after %0d pulses", address, pulses));
+      disable fork;
+    end
+    if (error) begin
+      fail($sformatf("APB access to %03h on scan_clk answered pslverr", address));
+    end
+  endtask
+
+  // The APB domain runs on scan_clk in test mode, and its reset pin acts
+  // without the synchronizer
+  task automatic check_apb_test_clock();
+    bit answered;
+    bit [31:0] value;
+    int waits;
+    bit done;
+    bit error;
+    bit [31:0] enable_before;
+
+    // Offer a write on apb_clk alone: the block must not take it
+    enable_before = model.register_value(REG_IRQ_ENABLE);
+    u_apb.offer(1, REG_IRQ_ENABLE, ~enable_before, 4, answered);
+    @(negedge apb_clk);
+    apb_clock_on = 0;
+    apb_master_on_scan = 1;
+    #1.0;
+    scan_access(0, REG_IRQ_ENABLE, '0, value, waits);
+    if (value !== enable_before) begin
+      fail($sformatf("IRQ_ENABLE reads %08h after a write offered on apb_clk alone in test mode, expected %08h", value,
+                     enable_before));
+    end
+    scan_access(0, REG_ID, '0, value, waits);
+    if (value !== ID_VALUE || waits != 0) begin
+      fail($sformatf("ID read on scan_clk in test mode: %08h after %0d wait cycles", value, waits));
+    end
+    scan_access(1, REG_IRQ_ENABLE, 32'h3, value, waits);
+    scan_access(0, REG_IRQ_ENABLE, '0, value, waits);
+    if (value !== 32'h3) begin
+      fail($sformatf("IRQ_ENABLE reads %08h on scan_clk after writing 3", value));
+    end
+
+    // Reset on one pulse, then release just before the setup edge
+    apb_rst_n = 0;
+    scan_pulse();
+    done = 0;
+    fork
+      begin
+        u_apb.access(1, REG_IRQ_ENABLE, 32'h2, value, error, waits);
+        done = 1;
+      end
+    join_none
+    scan_pulse();
+    apb_rst_n = 1;
+    scan_pulse();
+    scan_pulse();
+    if (!done || waits != 0) begin
+      fail($sformatf("APB write in the first cycles after apb_rst_n rose in test mode: done %0b, %0d wait cycles",
+                     done, waits));
+    end
+    while (!done) begin
+      scan_pulse();
+    end
+    model.apb_reset();
+    model.register_write(REG_IRQ_ENABLE, 32'h2);
+    scan_access(0, REG_IRQ_ENABLE, '0, value, waits);
+    if (value !== 32'h2) begin
+      fail($sformatf("IRQ_ENABLE reads %08h after the write right behind the test-mode reset, expected 2", value));
+    end
+    scan_access(0, REG_SLOT + 12'h10, '0, value, waits);
+    if (value !== 32'h0) begin
+      fail($sformatf("SLOT_LUMA_BASE of slot 1 reads %08h after apb_rst_n in test mode, expected 0", value));
+    end
+    $display("[%0t] %s: APB on scan_clk and its reset in test mode checked", $realtime, test_name);
+  endtask
+
+  // Leave test mode with every clock low and check that each fast domain
+  // skips the PLL edge before the next falling edge
+  task automatic exit_test_mode(int done_edges);
+    bit pclk_seen [8];
+    bit mclk_seen [8];
+    while (pclk !== 1'b0 || mclk !== 1'b0 || scan_clk !== 1'b0 || apb_clk !== 1'b0) begin
+      #0.01;
+    end
+    #0.05;
+    test_mode = 0;
+    fork
+      for (int k = 0; k < 8; k++) begin
+        pclk_view_t expected;
+        @(posedge pclk);
+        #0.1;
+        expected = pclk_trace[done_edges + k];
+        if (pclk_view() !== expected) begin
+          fail($sformatf("pclk ports after PLL edge %0d behind the fall of test_mode differ from the functional trace at edge %0d",
+                         k + 1, done_edges + k));
+          break;
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        mclk_view_t expected;
+        @(posedge mclk);
+        #0.1;
+        expected = mclk_trace[done_edges + k];
+        if (mclk_view() !== expected) begin
+          fail($sformatf("mclk ports after PLL edge %0d behind the fall of test_mode differ from the functional trace at edge %0d",
+                         k + 1, done_edges + k));
+          break;
+        end
+      end
+    join
+    $display("[%0t] %s: test_mode lowered, both domains resumed at the second PLL edge", $realtime, test_name);
+  endtask
+
+  // Reset the block after test mode and bring it up again
+  task automatic restart_after_test(slot_config_t slot1, slot_config_t slot2);
+    pclk_rst_n = 0;
+    mclk_rst_n = 0;
+    apb_rst_n = 0;
+    scan_en = 0;
+    apb_master_on_scan = 0;
+    apb_clock_on = 1;
+    scan_clock_on = 1;
+    wait_mclk(2);
+    u_memory.paused = 0;
+    u_memory.ready_percent = 100;
+    wait_pclk(2);
+    model.pclk_reset();
+    model.apb_reset();
+    for (int s = 0; s < 16; s++) begin
+      model.slots[s] = model.register_slot(s);
+      slot_in_flight[s] = 0;
+    end
+    ngb_expected.delete();
+    dbk_expected.delete();
+    ref_rsp_waiting = 0;
+    ngb_rsp_waiting = 0;
+    dbk_rsp_waiting = 0;
+    north_ready_percent = 100;
+    north_manual = 0;
+    start_block();
+    program_slot(1, slot1);
+    program_slot(2, slot2);
+  endtask
+
+  task automatic test_mode_phase();
+    slot_config_t slot1;
+    slot_config_t slot2;
+    int captures;
+    pclk_view_t pclk_before;
+    mclk_view_t mclk_before;
+    captures = 6;
+    slot1 = model.slots[1];
+    slot2 = model.slots[2];
+
+    // Cache the hit lines, then record the held stream in functional mode
+    traffic.push_reference(1, 0, 32, 0, 16, 32, 0, -1);
+    traffic.push_reference(1, 1, 48, 0, 16, 32, 0, -1);
+    wait_north_idle(5000);
+    queue_held_stream("functional trace");
+    record_stream();
+
+    // Queue the same stream again and stop both domains in test mode
+    queue_held_stream("test mode");
+    enter_test_mode();
+    pclk_before = pclk_view();
+    mclk_before = mclk_view();
+    if (pclk_before !== pclk_trace[0] || mclk_before !== mclk_trace[0]) begin
+      fail("ports of the held stream differ from the functional trace before its first edge");
+    end
+    ref_rsp_ready = 1;
+    u_memory.paused_arready = 1;
+    check_frozen("test mode, scan_en 0", pclk_before, mclk_before, 40);
+    check_apb_test_clock();
+    check_frozen("test mode after APB accesses", pclk_before, mclk_before, 10);
+
+    // Each capture moves both domains by exactly two edges
+    for (int c = 1; c <= captures; c++) begin
+      pclk_view_t pclk_expected;
+      mclk_view_t mclk_expected;
+      capture();
+      pclk_expected = pclk_trace[2 * c];
+      mclk_expected = mclk_trace[2 * c];
+      if (pclk_view() !== pclk_expected) begin
+        fail($sformatf("capture %0d: pclk ports differ from the functional trace after edge %0d (%0b%0b, one edge before: %0b, three edges: %0b)",
+                       c, 2 * c, ref_rsp_valid, ref_rsp_last, pclk_view() === pclk_trace[2 * c - 1],
+                       pclk_view() === pclk_trace[2 * c + 1]));
+      end
+      if (mclk_view() !== mclk_expected) begin
+        fail($sformatf("capture %0d: mclk ports differ from the functional trace after edge %0d (one edge before: %0b, three edges: %0b)",
+                       c, 2 * c, mclk_view() === mclk_trace[2 * c - 1], mclk_view() === mclk_trace[2 * c + 1]));
+      end
+      check_frozen($sformatf("after capture %0d", c), pclk_view(), mclk_view(), 12);
+    end
+    $display("[%0t] %s: %0d captures, each moved pclk and mclk by two edges", $realtime, test_name, captures);
+    exit_test_mode(2 * captures);
+    restart_after_test(slot1, slot2);
+
+    // Resets in test mode act at the next capture
+    queue_held_stream("resets in test mode");
+    enter_test_mode();
+    pclk_rst_n = 0;
+    mclk_rst_n = 0;
+    #2.0;
+    capture();
+    if (ref_req_ready !== 1'b0 || ref_rsp_valid !== 1'b0 || rec_ready !== 1'b0 || ngb_req_ready !== 1'b0
+        || dbk_wr_ready !== 1'b0 || dbk_rd_ready !== 1'b0 || ngb_rsp_valid !== 1'b0 || dbk_rsp_valid !== 1'b0) begin
+      fail($sformatf("pclk ready or valid high after a capture with pclk_rst_n low in test mode: %b", pclk_view()));
+    end
+    if (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_rready !== 1'b0
+        || axi_bready !== 1'b0) begin
+      fail($sformatf("AXI valid or ready high after a capture with mclk_rst_n low in test mode: %b", mclk_view()));
+    end
+    pclk_rst_n = 1;
+    mclk_rst_n = 1;
+    capture();
+    while (pclk !== 1'b0 || apb_clk !== 1'b0) begin
+      #0.01;
+    end
+    test_mode = 0;
+    $display("[%0t] %s: pclk and mclk resets in test mode checked", $realtime, test_name);
+    restart_after_test(slot1, slot2);
+    probe_hits(2, 1, 2);
+  endtask
 
   // Tests
 
@@ -1324,6 +1749,20 @@ module dpb_tb;
     probe_hits(8, 1, 2);
     wait_writes(20000);
     check_dram();
+
+    // Check the grouping of tile writes by DRAM bank and row
+    if (u_memory.write_bursts == 0) begin
+      fail("workload issued no tile write to measure row opens on");
+    end else begin
+      $display("FIGURE write_row_open_percent %0d", (200 * u_memory.write_row_opens + u_memory.write_bursts)
+                                                     / (2 * u_memory.write_bursts));
+      $display("FIGURE read_row_open_percent %0d", u_memory.read_bursts == 0 ? 0
+               : (200 * u_memory.read_row_opens + u_memory.read_bursts) / (2 * u_memory.read_bursts));
+      if (u_memory.write_row_opens * 8 > u_memory.write_bursts * WRITE_ROW_OPENS_PER_8) begin
+        fail($sformatf("%0d of %0d tile writes opened a DRAM row, more than %0d in 8", u_memory.write_row_opens,
+                       u_memory.write_bursts, WRITE_ROW_OPENS_PER_8));
+      end
+    end
   endtask
 
   // 4:2:0 8-bit, with chroma line blocks shared by two macroblock rows
@@ -2630,6 +3069,7 @@ module dpb_tb;
     end
     apb_check(REG_RD_ERR_COUNT);
     probe_hits(4, 1, 2);
+    test_mode_phase();
   endtask
 
 endmodule
