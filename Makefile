@@ -23,14 +23,15 @@ LAYOUT_TOOLS = tools/flow.mk tools/layout_checks.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place netlist check early equiv cts route gds signoff handoff clean FORCE
+.PHONY: synth floorplan place netlist check early equiv cts route eco gds clocks signoff handoff clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place_report.txt
 netlist: $(BUILD)/3_place.v
 cts: $(BUILD)/4_cts.odb
-route: $(BUILD)/final.def
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 
 # Write a stage key: a hash of the stage's inputs and tool versions, replaced only when it changes, so that
@@ -83,12 +84,29 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.key
 $(BUILD)/route.key: $(BUILD)/4_cts.odb FORCE
 	$(call stage_key,$(BUILD)/cts.key $(CONSTRAINTS) $(LAYOUT_TOOLS) flow/setup.tcl flow/route.tcl)
 
-$(BUILD)/final.def: $(BUILD)/route.key
+$(BUILD)/5_route.odb: $(BUILD)/route.key
 	BUILD_DIR=$(BUILD) SDC=$(SDC_LAYOUT) $(call run_layout,flow/route.tcl,$(BUILD)/5_route.log,placement power_grid clocked routed,$(TREE_MESSAGES))
-	cat $(BUILD)/5_route_report.txt $(BUILD)/5_route_tree.txt
+
+# ECO on the routed database: one round of repair in each sign-off mode,
+# then one with the layout constraints, which writes the routed views
+ECO_CHECKS = placement power_grid clocked routed
+$(BUILD)/eco.key: $(BUILD)/5_route.odb FORCE
+	$(call stage_key,$(BUILD)/route.key $(CONSTRAINTS) $(LAYOUT_TOOLS) flow/setup.tcl flow/eco.tcl)
+
+$(BUILD)/final.def: $(BUILD)/eco.key
+	rm -f $(BUILD)/6_eco_report.txt
+	BUILD_DIR=$(BUILD) SDC=constraints/dpb_func.sdc ECO_MODE=func ECO_INPUT=5_route.odb ECO_OUTPUT=6_eco_func.odb \
+	  $(call run_layout,flow/eco.tcl,$(BUILD)/6_eco_func.log,$(ECO_CHECKS),$(TREE_MESSAGES))
+	BUILD_DIR=$(BUILD) SDC=constraints/dpb_shift.sdc ECO_MODE=shift ECO_INPUT=6_eco_func.odb ECO_OUTPUT=6_eco_shift.odb \
+	  $(call run_layout,flow/eco.tcl,$(BUILD)/6_eco_shift.log,$(ECO_CHECKS),$(TREE_MESSAGES))
+	BUILD_DIR=$(BUILD) SDC=constraints/dpb_capture.sdc ECO_MODE=capture ECO_INPUT=6_eco_shift.odb ECO_OUTPUT=6_eco_capture.odb \
+	  $(call run_layout,flow/eco.tcl,$(BUILD)/6_eco_capture.log,$(ECO_CHECKS),$(TREE_MESSAGES))
+	BUILD_DIR=$(BUILD) SDC=$(SDC_LAYOUT) ECO_MODE=layout ECO_INPUT=6_eco_capture.odb ECO_OUTPUT=final.odb ECO_FINAL=1 \
+	  $(call run_layout,flow/eco.tcl,$(BUILD)/6_eco_layout.log,$(ECO_CHECKS),$(TREE_MESSAGES))
+	cat $(BUILD)/6_eco_report.txt $(BUILD)/5_route_tree.txt
 
 $(BUILD)/gds.key: $(BUILD)/final.def FORCE
-	$(call stage_key,$(BUILD)/route.key flow/stream.py)
+	$(call stage_key,$(BUILD)/eco.key flow/stream.py)
 
 $(BUILD)/final.gds: $(BUILD)/gds.key
 	BUILD_DIR=$(BUILD) python3 flow/stream.py > $(BUILD)/6_stream.log 2>&1 || { rm -f $@; tail -20 $(BUILD)/6_stream.log; exit 1; }
@@ -109,15 +127,26 @@ equiv: $(EQUIV_NETLIST)
 # Sign-off of the routed design, and the project's own checks of it. One
 # sign-off run takes all of the machine's memory at this size, so nothing
 # else heavy may run beside it.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, and
+# SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds $(BUILD)/final.def
 	status=0; \
-	signoff run signoff/dpb.toml -D build=$(BUILD) -j 4 || status=1; \
+	signoff run signoff/dpb.toml -D build=$(BUILD) -j 4 $(SIGNOFF_ARGS) || status=1; \
+	for corner in SS FF; do \
+	  $(call clock_report,$$corner) > $(BUILD)/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)|^clock_report: (SS|FF) ' $(BUILD)/clock_report_$$corner.log || status=1; \
+	done; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --floorplan-def $(BUILD)/2_floorplan.def --flow flow || status=1; \
 	python3 scripts/check_scan_chains.py --chains $(BUILD)/scan_chains.txt --def $(BUILD)/final.def || status=1; \
 	python3 scripts/check_slvt.py $(BUILD)/final.def || status=1; \
 	scripts/scan_sim.sh --netlist $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt --build $(BUILD)/scan_sim || status=1; \
 	scripts/occ_sim.sh --build $(BUILD)/occ_sim || status=1; \
 	tools/occ_netlist_sim.sh --netlist $(BUILD)/final.v --build $(BUILD)/occ_netlist_sim || status=1; \
+	for corner in SS FF; do \
+	  tools/occ_sdf_sim.sh --netlist $(BUILD)/final.v --def $(BUILD)/final.def --spef $(BUILD)/final.spef \
+	    --corner $$corner --build $(BUILD)/occ_sdf_sim_$$corner || status=1; \
+	done; \
 	tools/xcheck.sh --build $(BUILD)/xcheck || status=1; \
 	exit $$status
 

@@ -18,25 +18,13 @@ proc center {inst} {
 
 proc occ_output {clock} {
   set block [ord::get_db_block]
-  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+  foreach iterm [[$block findNet ${clock}_pll] getITerms] {
     if {[regexp {^(.*)\.u_pll_gate\.u_icg$} [[$iterm getInst] getName] -> prefix]} {
       return [[[$block findInst $prefix.u_clock_or.u_or] findITerm Y] getNet]
     }
   }
   error "cts: no OCC behind $clock"
 }
-
-# Take the macro clock pins off the nets until the register trees stand
-set macro_pins {}
-foreach clock {pclk mclk} {
-  foreach iterm [[occ_output $clock] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend macro_pins [list $clock $iterm]
-      $iterm disconnect
-    }
-  }
-}
-puts "cts: [llength $macro_pins] macro clock pins held back"
 
 # Add one clock buffer and its output net, which takes the name given
 proc add_buffer {name master location input} {
@@ -52,6 +40,41 @@ proc add_buffer {name master location input} {
   [$inst findITerm Y] connect $output
   return $output
 }
+
+# Buffer each PLL clock at its pin, inside the OCC fence, so that the OCC
+# registers and the pulse gate are clocked through a tree like every other
+# register and the port drives one input
+set fence [$block findGroup occ_fence]
+foreach clock {pclk mclk} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set loads [$port_net getITerms]
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set location [list [um [$pin_box xMin]] [um [[$block getCoreArea] yMin]]]
+  set pll_net [add_buffer ${clock}_pll BUFx6f_ASAP7_75t_SL $location $port_net]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $pll_net
+    $inst setDoNotTouch $kept
+  }
+  $fence addInst [$block findInst ${clock}_pll_buffer]
+  puts "cts: $clock buffered at its pin, [llength $loads] OCC loads behind it"
+}
+detailed_placement
+
+# Take the macro clock pins off the nets until the register trees stand
+set macro_pins {}
+foreach clock {pclk mclk} {
+  foreach iterm [[occ_output $clock] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins [list $clock $iterm]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_pins] macro clock pins held back"
 
 # Place the buffers of one trunk branch evenly along a path of points, the
 # last at its end, and return the nets that they drive

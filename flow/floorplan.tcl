@@ -21,22 +21,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for 53% and the die for 1.6:1
-set utilization 0.53
-set aspect 1.6
+# Keep the outline frozen at RTL freeze: the die of 1.6:1 that gave 53% at
+# the floorplan of the frozen netlist. Integration places the block by this
+# outline and its pins, so a new netlist changes the utilization, not the size.
+set die_width 340.74
+set die_height 213.03
 set margin 1.08
-set row_height 0.27
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Solve w h = A with (w + 2m) = 1.6 (h + 2m) for the core height h
-set core_height [expr {(-($aspect - 1.0) * 2 * $margin + sqrt(pow(($aspect - 1.0) * 2 * $margin, 2) + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2 with scan, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1)" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2 with scan, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1), utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
+  [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -14,9 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # drops i r p^2 / 8, under 1 uV at p = 10.8 um. An M5 strap (0.12 um, about
 # 4 mohm/um) carries 0.3 mA between M6 crossings 10.8 um apart and drops
 # under 2 uV there; a 256x256 (7 mA over three M5 straps) gives the same. The
-# M7 straps at 21.6 um are the supply pins and are fed along their length, so
-# the block's own drop stays well under 1%, and the rest of the 3% is left to
-# the level above.
+# M7 straps at 21.6 um are the supply pins and are fed along their length.
+# This estimate leaves out the vias and the macro currents' crowding, and
+# sign-off measured 2.0 to 2.1% on the routed block (layout R6), so the level
+# above keeps the rest of the 3%.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

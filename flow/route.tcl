@@ -44,32 +44,4 @@ global_connect
 check_placement -verbose
 check_supplies
 
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $build/final.v
-
-# Time the routed design on extracted wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-read_sdc $::env(SDC)
-write_spef $build/final.spef
-
-# Report slack per clock at each corner, and the tree
-set report [open $build/5_route_report.txt w]
-puts $report "# Routed design, extracted wires, 5% OCV"
-foreach corner {slow fast} {
-  foreach clock {pclk mclk apb_clk scan_clk} {
-    set setup [find_timing_paths -path_delay max -to [get_clocks $clock] -corner $corner -group_path_count 100000 -endpoint_path_count 1]
-    set hold [find_timing_paths -path_delay min -to [get_clocks $clock] -corner $corner -group_path_count 100000 -endpoint_path_count 1]
-    set setup_slacks [lmap path $setup {sta::time_sta_ui [$path slack]}]
-    set hold_slacks [lmap path $hold {sta::time_sta_ui [$path slack]}]
-    set wns [expr {[llength $setup_slacks] ? [format %.1f [tcl::mathfunc::min {*}$setup_slacks]] : "none"}]
-    set tns [tcl::mathop::+ 0.0 {*}[lmap slack $setup_slacks {expr {min(0.0, $slack)}}]]
-    set whs [expr {[llength $hold_slacks] ? [format %.1f [tcl::mathfunc::min {*}$hold_slacks]] : "none"}]
-    set hold_count [llength [lsearch -all -inline -regexp $hold_slacks {^-}]]
-    puts $report [format "%-5s %-8s setup WNS %8s ps TNS %10.1f ps, hold worst %8s ps, %d hold misses" \
-      $corner $clock $wns $tns $whs $hold_count]
-  }
-}
-close $report
-report_tree $build/5_route_tree.txt
+write_db $build/5_route.odb
