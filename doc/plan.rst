@@ -507,6 +507,24 @@ ordinary inputs that reach the synchronous resets through the bypassed
 synchronizers. The sequencing rules for the tester are in "Malachite-DPB OCC
 programming".
 
+Every switch of a domain's clock source must be free of runts at the
+register clock pins. A high or low phase there is a runt if it is shorter
+than half the period of the fastest clock that the pin can take, less 50 ps
+for the duty-cycle distortion of the tree. This gives 450 ps on ``pclk``,
+575 ps on ``mclk`` and 2,450 ps in the APB domain, and 4,950 ps between
+``scan_clk`` edges in steady shift. The bound is set at the half period, not
+at the flops' minimum pulse width, because the falling-edge macro input
+registers sit on half-cycle paths, and a shorter phase would break a path
+that sign-off timed over the half period. It lies far above the largest minimum
+pulse width of the kit's scan flops in this design, 97 ps at SS (SDFHx3,
+high phase) for the clock slews of layout R6, which stay below 40 ps at
+every flop. The 50 ps covers the distortion measured on the routed tree of
+layout R6 with extracted delays, at most 32 ps at SS and 16 ps at FF. The
+OCCs have no exception to the bound. The APB mux is static and ``apb_clk``
+runs freely, so a change of ``test_mode`` can cut one ``apb_clk`` phase
+short. This is allowed, because the APB domain's state is undefined until
+the first load after entry, and the block is reset after exit.
+
 Scan is full. The flow swaps every flop for an SDFH or SDFL scan flop and
 stitches chains by location within each domain. The OCC flops and the reset
 synchronizers stay out of the chains. Falling-edge flops (the macro input
@@ -786,8 +804,9 @@ Pins
      - 2
      - M5
 
-The AXI pins run west to east as R, AR, B, AW and W, so read data lands next
-to ``fill_fifo`` below the cache pair and write data leaves next to the
+The AXI pins share the south edge west of the PLL pins. The pin placer
+orders them by the cells that they connect to, so the channels overlap along
+the edge, with read data mostly below the cache pair and write data near the
 write-back FIFO. Each north group takes a share of the edge in proportion to
 its pin count, so ``ref_`` lies above the cache pair, ``ngb_`` above
 ``u_intra_hi`` and ``dbk_`` above the deblock macros. The west edge is
@@ -916,8 +935,13 @@ whole numbers of tracks and rows.
      -
      - 6.7 mV (35% of 18.9 mV)
 
-The M7 pins are 0.576 um wide, a VDD and VSS pair every 25.92 um, running the
-full height except above the keep-out, where they stop at its north edge. The
+The M7 pins are 0.544 um wide, a VDD and VSS pair every 21.6 um, running the
+full height except above the keep-out, where they stop at its north edge.
+The table above is the planning estimate at the first pitches. The built
+grid (M5 every 10.8 um, M6 every 10.8 um, M7 every 21.6 um, and M5 straps
+every 2.16 um over the register files) measured 2.0% on VDD and 2.1% on VSS
+in sign-off on layout R6, since the estimate leaves out the crowding of the
+macro currents. The
 straps take about 9% of the M5 and M6 tracks and the pins about 5% of M7. The
 sum stays within the budget even if the cells draw 2.8 times the estimate, and
 the workload run's activity replaces the estimate before sign-off. The
