@@ -6,7 +6,11 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 set block [ord::get_db_block]
 set mode $::env(ECO_MODE)
-set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  if {[llength [get_property $clock sources]]} {
+    set_propagated_clock $clock
+  }
+}
 
 # Margins above the sign-off timing. Hold at FF came out up to 4 ps worse
 # in sign-off's extraction than in the flow's.
