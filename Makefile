@@ -150,17 +150,27 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def
 	tools/xcheck.sh --build $(BUILD)/xcheck || status=1; \
 	exit $$status
 
-# Views for the level above: GDS, abstract, timing models per mode and
-# corner, netlist, parasitics and constraints
+# Views for the level above: GDS, netlist, parasitics, abstract, constraints
+# and timing models. Each model is written in a session of its own, since a
+# second corner would leak into it. The kit's extraction rules have one
+# corner, so one SPEF serves SS and FF.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_MODES = func shift capture
 handoff: $(BUILD)/final.gds $(BUILD)/final.def
-	mkdir -p $(HANDOFF)/lib $(HANDOFF)/sdc
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(HANDOFF)/
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lib $(HANDOFF)/sdc
+	cp $(BUILD)/final.gds $(HANDOFF)/dpb.gds
+	cp $(BUILD)/final.v $(HANDOFF)/dpb.v
+	cp $(BUILD)/final.spef $(HANDOFF)/dpb.spef
+	for mode in $(HANDOFF_MODES); do \
+	  python3 scripts/flatten_sdc.py constraints/dpb_$$mode.sdc $(HANDOFF)/sdc/dpb_$$mode.sdc || exit 1; \
+	done
 	BUILD_DIR=$(BUILD) SDC=$(SDC_LAYOUT) $(call run_report,flow/abstract.tcl,$(HANDOFF)/abstract.log)
-	for mode in func shift capture; do for corner in slow fast; do \
-	  BUILD_DIR=$(BUILD) SDC=constraints/dpb_$$mode.sdc MODE=$$mode CORNER=$$corner \
+	python3 scripts/check_abstract.py --lef $(HANDOFF)/dpb.lef --def $(BUILD)/final.def
+	for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
+	  BUILD_DIR=$(BUILD) SDC=$(HANDOFF)/sdc/dpb_$$mode.sdc MODE=$$mode CORNER=$$corner \
 	    $(call run_report,flow/timing_model.tcl,$(HANDOFF)/lib/dpb_$${mode}_$$corner.log) || exit 1; \
 	done; done
+	python3 scripts/check_timing_model.py --handoff $(HANDOFF) --modes '$(HANDOFF_MODES)'
 	ls -l $(HANDOFF) $(HANDOFF)/lib $(HANDOFF)/sdc
 
 clean:
