@@ -72,6 +72,16 @@ if {$role eq "flat"} {
   read_verilog $handoff/dpb.v
   link_design dpb
   puts "port_timing: linked the flat netlist"
+
+  # Take the enables of the OCC scan clock gates off their nets. The timer
+  # passes no rising edge through a clock gate whose enable is held at 1,
+  # which test_mode does in shift, and 11 chain heads were then untimed.
+  # An open enable keeps the gate's clock arc, and no port path runs
+  # through the enable.
+  foreach pin [get_pins -hierarchical *u_scan_gate.u_icg/ENA] {
+    disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
+    puts "port_timing: took [get_full_name $pin] off its net"
+  }
   read_spef $handoff/dpb.spef
   puts "port_timing: read the parasitics"
   set ::clock_tree_built 1
@@ -79,9 +89,10 @@ if {$role eq "flat"} {
   puts "port_timing: read [file tail $sdc]"
   set output [open $work/latency.tcl w]
   foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
-    # Count from the clock's edge where it reaches no register in this mode
-    set words [at_mean_arrival $clock]
-    if {[llength $words] == 2} {
+    # Count from the clock's edge where it reaches no register in this mode,
+    # or where it is virtual
+    set words [expr {[llength [get_property [get_clocks $clock] sources]] ? [at_mean_arrival $clock] : {}}]
+    if {[llength $words] <= 2} {
       foreach key {rise,early rise,late fall,early fall,late} {
         puts $output [list set latency($clock,$key) 0.0]
       }
