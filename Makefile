@@ -161,6 +161,7 @@ handoff: $(BUILD)/final.gds $(BUILD)/final.def
 	cp $(BUILD)/final.gds $(HANDOFF)/dpb.gds
 	cp $(BUILD)/final.v $(HANDOFF)/dpb.v
 	cp $(BUILD)/final.spef $(HANDOFF)/dpb.spef
+	cp $(BUILD)/scan_chains.txt $(HANDOFF)/dpb_scan_chains.txt
 	for mode in $(HANDOFF_MODES); do \
 	  python3 scripts/flatten_sdc.py constraints/dpb_$$mode.sdc $(HANDOFF)/sdc/dpb_$$mode.sdc || exit 1; \
 	done

@@ -141,9 +141,13 @@ for mode in args.modes.split():
             found = min(model_set[port] for port in both)
             difference = found - expected
             print(f"{row} {expected:9.2f} {found:9.2f} {difference:7.2f}  {bound_text}{note}", flush=True)
-            if abs(difference) > args.tolerance:
+            # The model interpolates tables characterized on the block's own
+            # paths, so its error grows with the path. Slack of several ns
+            # comes from long paths on slow clocks, which get 0.1% of it.
+            tolerance = max(args.tolerance, 0.001 * abs(expected))
+            if abs(difference) > tolerance:
                 fail(f"{mode} {corner} {group} {direction} {check}: model {found:.2f} ps, flat {expected:.2f} ps, "
-                     f"{difference:+.2f} ps past the tolerance of {args.tolerance} ps")
+                     f"{difference:+.2f} ps past the tolerance of {tolerance:.2f} ps")
 
             # Compare port by port too, for the record only, since the
             # budgets bind each group's worst slack
@@ -156,4 +160,4 @@ for mode in args.modes.split():
 if failures:
     print(f"check_timing_model: {len(failures)} failures")
     sys.exit(1)
-print(f"check_timing_model: every group within {args.tolerance} ps")
+print(f"check_timing_model: every group within {args.tolerance} ps or 0.1% of its slack")

@@ -32,6 +32,7 @@ puts "port_timing: read the $process cells"
 # Note the ports that the constraints hold by case analysis or give a delay
 set held {}
 set delayed {}
+set bounded {}
 proc ports_of {objects} {
   lmap object $objects { expr {[string first / [get_full_name $object]] < 0 ? [get_full_name $object] : [continue]} }
 }
@@ -44,6 +45,14 @@ rename set_input_delay sdc_set_input_delay
 rename set_output_delay sdc_set_output_delay
 proc set_input_delay {args} {
   lappend ::delayed {*}[ports_of [lindex $args end]]
+
+  # Note the inputs launched from a virtual clock, which only a maximum
+  # delay bounds (the pixel and AXI inputs in shift). The model cannot carry
+  # that bound, so it times them against the virtual clock's period.
+  set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+  if {![llength [get_property [get_clocks $clock] sources]]} {
+    lappend ::bounded {*}[ports_of [lindex $args end]]
+  }
   sdc_set_input_delay {*}[shifted input $args]
 }
 proc set_output_delay {args} {
@@ -62,8 +71,20 @@ proc shifted {command arguments} {
   set edge [expr {"-clock_fall" in $arguments ? "fall" : "rise"}]
   set side [expr {"-max" in $arguments ? "max" : "min"}]
   set shift $::latency($clock,$edge,[expr {$side eq "max" ? "late" : "early"}])
-  set value [expr {[lindex $arguments end-1] + ($command eq "input" ? $shift : -$shift)}]
-  return [lreplace $arguments end-1 end-1 $value]
+  # Find the delay value, which may stand before or after the options
+  set index 0
+  while {$index < [llength $arguments] - 1} {
+    set word [lindex $arguments $index]
+    if {$word in {-clock -reference_pin}} {
+      incr index 2
+    } elseif {[string is double -strict $word]} {
+      break
+    } else {
+      incr index
+    }
+  }
+  set value [expr {[lindex $arguments $index] + ($command eq "input" ? $shift : -$shift)}]
+  return [lreplace $arguments $index $index $value]
 }
 
 # Time the flat layout, and write each clock's reference arrival that its
@@ -141,7 +162,8 @@ if {$role eq "model"} {
 proc worst {paths} {
   set result {}
   foreach path $paths {
-    set kind [expr {[$path is_path_delay] ? "bound" : "budget"}]
+    set start [get_full_name [get_property $path startpoint]]
+    set kind [expr {[$path is_path_delay] || $start in $::bounded ? "bound" : "budget"}]
     set slack [$path slack]
     if {$slack > 1e20} continue
     if {![dict exists $result $kind] || $slack < [lindex [dict get $result $kind] 0]} {
@@ -156,7 +178,8 @@ set report [open $work/$role.paths w]
 foreach {group patterns} $groups {
   foreach direction {input output} {
     set ports [lmap port [get_ports -quiet -filter "direction == $direction" $patterns] {
-      expr {[get_full_name $port] in $held ? [continue] : $port}
+      set name [get_full_name $port]
+      expr {$name in $held || ($::role eq "model" && $name in $::bounded) ? [continue] : $port}
     }]
     if {![llength $ports]} continue
     foreach {check delay} {setup max hold min} {
@@ -187,7 +210,7 @@ set output [open $work/$role.ports.tsv w]
 foreach {group patterns} $groups {
   foreach port [get_ports -quiet $patterns] {
     set name [get_full_name $port]
-    if {$name in $held || $name ni $delayed} continue
+    if {$name in $held || $name in $bounded || $name ni $delayed} continue
     set slacks {}
     foreach property {slack_max slack_min} {
       set value [get_property $port $property]
