@@ -1,2 +1,20 @@
 name,figure,value
+dpb,bench_hit_cycles,8
+dpb,bench_mb_cycles,229
+dpb,bench_queue_cycles,131
+dpb,bench_queue_max_cycles,246
+dpb,bench_read_row_open_percent,97
+dpb,bench_write_row_open_percent,28
+dpb,cell_area_um2,19012.3
+dpb,core_area_um2,71396.4
+dpb,die_area_um2,72587.8
+dpb,excepted_endpoints,18386
+dpb,exceptions,29
+dpb,hold_slack_ns,0.012423
+dpb,max_delays_ns,1.8
+dpb,period_ns,1
+dpb,power_mw,118.795
+dpb,setup_slack_ns,0.040114
 dpb,synth_cells,104581
+dpb,timed_endpoints,157306
+dpb,wire_length_um,1.07774e+06
