@@ -1,95 +1,228 @@
 Malachite-DPB integration
 =========================
 
-``dpb`` is a flat hard block in ASAP7 with one decode pipe's decoded-picture
-buffer. You place one per pipe. Its outline is a rectangle of 1.6:1 and
-uses M1 to M7, nothing above M7. The outline follows the synthesized cell
-area until RTL freeze fixes it. Port behaviour and registers are specified
-in "Malachite-DPB interface", and the sizes on this page are derived in
-"Malachite-DPB specification", section "Floorplan".
+``dpb`` is the decoded-picture buffer and reference-fetch block of one decode
+pipe. You place one per pipe. It is a flat hard block in ASAP7 with a 1.0 GHz
+pixel clock (``pclk``), an 800 MHz memory clock (``mclk``), a 200 MHz APB
+clock and a 100 MHz test clock, and it contains ten SRAM macros. What the
+block does at its ports and registers is specified in "Malachite-DPB
+interface", and the sizes on this page are derived in "Malachite-DPB
+specification", section "Floorplan". The test sequences are in
+"Malachite-DPB OCC programming".
 
-.. list-table:: Outline of run P3
+Every figure below names the layout run that produced it. Run R7 is the
+signed-off layout: the full sign-off run on a clean checkout of commit
+caff26e, which rebuilt R7 exactly, gave SIGNOFF PASS, and its figures are
+the sign-off figures on this page.
+
+Outline
+-------
+
+The outline is a rectangle, frozen at RTL freeze, so a later netlist changes
+the utilization and not the size.
+
+.. list-table:: Outline of run R7
    :header-rows: 1
 
    * - Item
      - Value
    * - Die
-     - 340.31 x 212.49 um (1.602:1)
+     - 340.74 x 213.03 um (1.6:1), origin at the south-west corner
    * - Core
-     - 338.15 x 210.33 um, 1.08 um inside the die on every side
-   * - Utilization
-     - 53.0% at the floorplan, 54.2% after placement
-   * - Cells
-     - 113,533 placed, 17,739 um2, 4.9% SLVT
-   * - Macros
-     - 10, 20,815 um2
+     - 338.58 x 210.87 um, 1.08 um inside the die on every side
+   * - Utilization at the floorplan
+     - 53.0% (17,027 um2 of cells with scan flops and 20,815 um2 of macros)
+   * - Routing layers
+     - M1 to M7. Nothing of the block lies above M7.
+   * - Supply pins
+     - VDD and VSS, on M7 only
+   * - Keep-out
+     - 40 x 40 um at the south-east corner, on every layer
 
-Keep-out
---------
+Keep-out and PLL clocks
+-----------------------
 
-The south-east corner of the outline holds a 40 x 40 um keep-out for the
-decoder's two PLLs. The block has no cell, wire, via or power strap there on
-any layer, and its LEF has no obstruction there, so you can place both PLLs
-inside the block's outline. Both PLL outputs connect to the ``pclk`` and
-``mclk`` pins on the south edge, just west of the keep-out.
+The south-east corner is kept free for the decoder's two PLLs, which you
+place there. The keep-out covers x from 300.74 to 340.74 um and y from 0 to
+40 um. The block draws its own blockage 1 um larger on the west and north
+sides (x from 299.74 um, y up to 41.0 um), on every routing layer and for
+placement, because strap ends reach half their width past a blockage. It
+has no cell, row, wire, via, supply strap or pin inside. On run R7 the
+floorplan check confirms the blockages, and that no cell, row, supply wire or
+pin lies inside. The block's outline and its abstract view cover the whole
+rectangle, the corner included (see "Hand-off views"), so your floorplan must
+let the PLLs and their routes lie inside the block's outline in that corner.
 
-Ports
------
+Both PLL outputs enter on the south edge, just west of the keep-out, on M5:
 
-.. list-table::
+.. list-table:: PLL clock pins, run R7
    :header-rows: 1
 
-   * - Edge
+   * - Pin
+     - From
+     - x of the pin (um)
+     - Distance to the keep-out's west side
+   * - ``pclk``
+     - PLL A
+     - 291.852
+     - 8.9 um
+   * - ``mclk``
+     - PLL B
+     - 291.756
+     - 9.0 um
+
+You route each PLL output from the west side of the keep-out to its pin. Keep
+the two routes short, because they add to the insertion delays given under
+"Clocks", which count from the pin. Each pin drives one
+BUFx6f_ASAP7_75t_SL input beside it and nothing else. Do not put a clock gate
+or mux between a PLL and its pin, since the block's own OCC switches the
+clock for test.
+
+Pins
+----
+
+Pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.096 um or more.
+North and south pins are on M5, west pins on M4. The east edge has no pin.
+Positions are pin centres in run R7 (``final.def``), x from the die's west
+edge and y from its south edge. Every north and AXI port is registered next to
+its pin with no logic in between.
+
+.. list-table:: North edge, ``pclk``, M5, 1,449 pins
+   :header-rows: 1
+
+   * - Group
      - Ports
-     - Clock
-     - Budget each way
-     - Pins
-   * - North, west to east
-     - ``ref_req_``, ``ref_rsp_``, ``ngb_``, ``rec_``, ``dbk_``
-     - ``pclk``
-     - 400 ps
-     - 1,449
-   * - South, west of the keep-out, west to east
-     - ``axi_`` R, AR, B, AW, W
-     - ``mclk``
-     - 625 ps
-     - 686
-   * - West, north of the macro row
-     - ``apb_`` (with ``apb_irq``), ``apb_clk``, ``apb_rst_n``,
-       ``pclk_rst_n``
-     - ``apb_clk``
-     - 2.5 ns
-     - 85
-   * - West, south of the macro row
-     - ``scan_clk``, ``test_mode``, ``scan_en``, ``mclk_rst_n``,
-       ``scan_in[23:0]``, ``scan_out[23:0]``
-     - ``scan_clk``
-     - 2.5 ns
-     - 52
-   * - South, within 10 um west of the keep-out
+     - Pins (in / out)
+     - x (um)
+   * - Reference request
+     - ``ref_req_valid``, ``ref_req_ready``, ``ref_req_data[63:0]``
+     - 65 / 1
+     - 2.028 to 79.308
+   * - Reference response
+     - ``ref_rsp_valid``, ``ref_rsp_ready``, ``ref_rsp_data[255:0]``,
+       ``ref_rsp_last``, ``ref_rsp_id[7:0]``
+     - 1 / 266
+     - 16.812 to 75.948
+   * - Intra neighbor response
+     - ``ngb_rsp_valid``, ``ngb_rsp_ready``, ``ngb_rsp_data[319:0]``
+     - 1 / 321
+     - 104.460 to 156.492
+   * - Intra neighbor request
+     - ``ngb_req_valid``, ``ngb_req_ready``, ``ngb_req_column[7:0]``
+     - 9 / 1
+     - 146.412 to 148.236
+   * - Reconstructed macroblocks
+     - ``rec_valid``, ``rec_ready``, ``rec_data[255:0]``, ``rec_slot[3:0]``,
+       ``rec_mb_x[7:0]``, ``rec_mb_y[7:0]``, ``rec_kind``, ``rec_last``
+     - 279 / 1
+     - 156.588 to 221.580
+   * - Deblock read response
+     - ``dbk_rsp_valid``, ``dbk_rsp_ready``, ``dbk_rsp_data[239:0]``,
+       ``dbk_rsp_last``
+     - 1 / 242
+     - 221.676 to 244.908
+   * - Deblock write
+     - ``dbk_wr_valid``, ``dbk_wr_ready``, ``dbk_wr_column[7:0]``,
+       ``dbk_wr_data[239:0]``, ``dbk_wr_last``
+     - 250 / 1
+     - 259.212 to 284.172
+   * - Deblock read request
+     - ``dbk_rd_valid``, ``dbk_rd_ready``, ``dbk_rd_column[7:0]``
+     - 9 / 1
+     - 265.260 to 266.988
+
+The four north groups follow one another from west to east in the order
+``ref_``, ``ngb_``, ``rec_``, ``dbk_``. Within a group the placer orders the
+bits freely.
+
+.. list-table:: South edge, ``mclk``, M5, 686 AXI pins and the PLL clocks
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins (in / out)
+     - x (um)
+   * - R
+     - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[255:0]``,
+       ``axi_rresp[1:0]``, ``axi_rlast``
+     - 260 / 1
+     - 17.580 to 103.116
+   * - W
+     - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[255:0]``, ``axi_wlast``
+     - 1 / 258
+     - 57.228 to 133.068
+   * - AW
+     - ``axi_awvalid``, ``axi_awready``, ``axi_awid[4:0]``,
+       ``axi_awaddr[39:0]``
+     - 1 / 46
+     - 145.932 to 203.148
+   * - B
+     - ``axi_bvalid``, ``axi_bready``, ``axi_bid[4:0]``, ``axi_bresp[1:0]``
+     - 8 / 1
+     - 143.340 to 162.828
+   * - AR
+     - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[39:0]``
+     - 1 / 41
+     - 141.996 to 205.452
+   * - Fixed fields
+     - ``axi_arid``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``,
+       ``axi_awlen``, ``axi_awsize``, ``axi_awburst``, ``axi_wstrb``
+     - 0 / 63
+     - 23.916 to 105.132
+   * - Read ID
+     - ``axi_rid[4:0]``, not read by the block
+     - 5 / 0
+     - 2.028 to 289.644
+   * - PLL clocks
      - ``pclk``, ``mclk``
-     -
-     -
-     - 2
+     - 2 / 0
+     - 291.756 and 291.852
 
-The west edge has 137 pins in all. Its middle, from 65.9 to 149.9 um above
-the south edge of the outline, is blocked by the macro row. Measured from
-the west edge of the outline, the north pins span 2.0 to 79.3 um for
-``ref_``, 79.3 to 156.3 um for ``ngb_``, 156.3 to 221.3 um for ``rec_`` and
-221.3 to 338.3 um for ``dbk_``. The AXI pins span 2.0 to 289.3 um of the
-south edge, and ``pclk`` and ``mclk`` are at 291.4 um, about 9 um west of
-the keep-out. North and south pins are on M5, west pins on M4. These are the
-positions of run P3, and they scale with the outline until RTL freeze.
+All AXI pins lie between 2.0 and 289.7 um, west of the PLL clock pins. The
+channels overlap along the edge, so route them as one port to the memory
+NoC. The fixed fields are driven to the constant values of "Malachite-DPB
+interface", section "AXI4 master".
 
-Each budget is the share of the cycle that lies outside the block, given
-as input and output delay in the block's constraints and counted from the
-mean clock arrival at the block's port registers. The budgets assume that
-every input is driven by a BUFx4_ASAP7_75t_L and every output loads 10 fF.
-Every north and AXI port is registered next to its pin with no logic in
-between. A
-north neighbour on ``pclk`` must see its clock at about the same time as the
-block's port registers. The Liberty models carry the block's insertion delay
-for that balance.
+.. list-table:: West edge, M4, 137 pins
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins (in / out)
+     - y (um)
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+       ``apb_pslverr``, ``apb_irq``
+     - 47 / 35
+     - 150.060 to 199.980
+   * - APB clock and reset
+     - ``apb_clk``, ``apb_rst_n``
+     - 2 / 0
+     - 153.132 and 159.660
+   * - Pixel reset
+     - ``pclk_rst_n``
+     - 1 / 0
+     - 149.964
+   * - Scan inputs
+     - ``scan_in[23:0]``
+     - 24 / 0
+     - 2.028 to 65.100
+   * - Scan outputs
+     - ``scan_out[23:0]``
+     - 0 / 24
+     - 41.004 to 44.460
+   * - Test controls and clock
+     - ``scan_en``, ``test_mode``, ``scan_clk``
+     - 3 / 0
+     - 38.508, 65.676 and 65.772
+   * - Memory reset
+     - ``mclk_rst_n``
+     - 1 / 0
+     - 65.868
+
+The macro row closes the west edge from 65.904 to 149.904 um, so the APB
+group lies north of it and the scan and test group south of it.
 
 Clocks
 ------
@@ -101,131 +234,311 @@ Clocks
      - Frequency
      - Source
      - Pin
-     - Insertion inside the block (planned, trial tree of run P3)
+     - Setup uncertainty in the constraints
    * - ``pclk``
      - 1.0 GHz
      - PLL A
-     - south edge next to the keep-out, M5
-     - 390 ps, 284 to 352 ps, at most 420 ps
+     - south edge, next to the keep-out
+     - 30 ps
    * - ``mclk``
      - 800 MHz
      - PLL B
-     - south edge next to the keep-out, M5
-     - 300 ps, 238 to 288 ps, at most 420 ps
+     - south edge, next to the keep-out
+     - 40 ps
    * - ``apb_clk``
      - 200 MHz
      - control fabric
      - west edge
-     -
+     - 150 ps
    * - ``scan_clk``
      - 100 MHz
      - test controller
      - west edge
+     - 300 ps
+
+The four clocks are asynchronous to each other. Hold uncertainty is 10 ps on
+every clock. ``pclk`` and ``mclk`` each pass through the block's own OCC, and
+the APB domain takes ``scan_clk`` through a static mux whenever ``test_mode``
+is 1.
+
+To balance your clock trees against the block, use the insertion delays
+below. They run from the clock pin to the register and macro clock pins,
+OCC included. The first two columns come from ``make clocks``
+(``scripts/clock_report.tcl``), which takes every flop and macro clock pin at
+its active edge on the extracted routed design, with the falling-edge macro
+input registers counted from the falling clock edge, at nominal delay. The
+flow's own tree report (``5_route_tree.txt``) takes the rising edge at every
+register and macro clock pin, averaged over its early and late derates. The
+last column is the arrival that the port budgets count from (see "Port
+budgets").
+
+.. list-table:: Insertion delay from the pin, run R7 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest, clock report
+     - Latest, clock report
+     - Rising edge, flow report
+     - Mean at the port registers
+   * - ``pclk``
+     - SS
+     - 296.3
+     - 351.5
+     - 304.8 to 324.3
+     - 315.0
+   * - ``pclk``
+     - FF
+     - 195.7
+     - 240.1
+     - 200.2 to 222.3
+     - 211.3
+   * - ``mclk``
+     - SS
+     - 257.8
+     - 291.2
+     - 264.8 to 280.0
+     - 269.6
+   * - ``mclk``
+     - FF
+     - 172.8
+     - 189.7
+     - 176.8 to 186.6
+     - 179.9
+   * - ``apb_clk``
+     - SS
+     -
+     -
+     -
+     - 318.9
+   * - ``apb_clk``
+     - FF
+     -
+     -
+     -
+     - 208.9
+
+The specification's limits are 420 ps of insertion and 80 ps of skew within
+``pclk`` and within ``mclk``. The clock report on run R7 gives 55.3 ps of
+skew on ``pclk`` and 33.5 ps on ``mclk`` at SS, and 44.4 ps and 16.9 ps at
+FF. The latest ``pclk`` sink is a falling-edge input register of a cache
+macro. SS is 0.63 V and 100 C, FF is 0.77 V and 0 C.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that belongs to you, outside the
+block. The constraints give it as the input and output delay of the port,
+and count it from the clock edge as it arrives at the block's own port
+registers, taken as the mean arrival over those registers. That moment lies
+later than the edge at the clock pin by the block's insertion delay, shown
+in the last column above. They do not count from the clock pin.
+
+.. list-table:: Port budgets (``constraints/dpb_north.tcl``, ``dpb_axi.tcl``, ``dpb_ports.tcl``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock and edge
+     - Input delay, max / min
+     - Output delay, max / min
+   * - North: ``ref_``, ``ngb_``, ``rec_``, ``dbk_``
+     - ``pclk``, rising
+     - 400 / 0 ps
+     - 400 / 0 ps
+   * - South: ``axi_``
+     - ``mclk``, rising
+     - 625 / 0 ps
+     - 625 / 0 ps
+   * - West: ``apb_p*``, ``apb_irq``
+     - ``apb_clk`` in ``func``, ``scan_clk`` in ``shift`` and ``capture``,
+       rising
+     - 2.5 / 0 ns
+     - 2.5 / 0 ns
+   * - West: ``scan_in[23:0]``, ``test_mode``
+     - ``scan_clk``, rising
+     - 2.5 / 0 ns
+     -
+   * - West: ``scan_out[23:0]``
+     - ``scan_clk``, rising
+     -
+     - 2.5 / 0 ns
+   * - West: ``scan_en``
+     - ``scan_clk``, falling
+     - 2.5 / 0 ns
      -
 
-The four clocks are asynchronous to each other. The PLL outputs go straight
-to the pins. Each passes through the block's own OCC, so do not add a clock
-gate or mux between PLL and pin. The insertion figures run from the pin to
-the flops, OCC included. The trial figures come from the placer's trial tree
-and are estimates, since the clock tree has not been built yet.
+Every input is timed as driven by a BUFx4_ASAP7_75t_L and every output as
+loading 10 fF. In plain terms, for a ``pclk`` port:
+
+- An input must reach the pin no later than 400 ps after the ``pclk`` edge
+  reaches the block's port registers, and must stay until that edge has
+  reached them. Your launching register, its clock arrival, your wires and
+  any repeaters share the 400 ps.
+- An output reaches the pin no later than 600 ps after that edge, and does
+  not change before it. The 400 ps that remain are for your wires, any
+  repeaters and the setup of your capturing register, counted to the next
+  edge as it reaches the block's port registers.
+
+The same reading holds for AXI with 625 ps in a 1.25 ns period and for APB
+with 2.5 ns in a 5 ns period. The specification's uncertainty is taken from
+the block's share, so the whole budget is yours, and your own skew and jitter
+come out of it. If your registers on these ports see the clock earlier or
+later than the block's port registers do, the difference is taken from your
+budget for setup or from your margin for hold. You should therefore balance
+each chip-level tree to the mean arrival at the block's port registers, plus
+your own route from the PLL to the block's pin.
+
+The three reset pins are asynchronous inputs. The block bounds them
+internally to 1.0 ns up to their synchronizers, and needs no budget from
+you.
 
 Resets
 ------
 
-``pclk_rst_n``, ``mclk_rst_n`` and ``apb_rst_n`` are active low and
-asynchronous. You may assert each at any time, and the block releases it on
-its own clock after two edges. Observe these rules:
+``pclk_rst_n``, ``mclk_rst_n`` and ``apb_rst_n`` are active low. You may
+assert each at any time, asynchronously. The block releases each on its own
+clock after two edges, so that clock must run for the reset to end. A
+reset of one domain alone loses no accepted work and never leaves an AXI
+burst half done. What each reset does is specified in "Malachite-DPB
+interface", section "Resets".
 
 - Assert ``mclk_rst_n`` only together with the reset of the NoC port that
   the AXI master connects to.
-- A reset of one domain alone loses no accepted work and never leaves an AXI
-  burst half done. Its effect on the other domains is given in
-  "Malachite-DPB interface", section "Resets".
 - No port accepts a transfer while the logic behind it is in reset, so keep
   driving valid as usual and wait for ready.
-- In test modes the resets are used as described in "Malachite-DPB OCC
-  programming".
+- After ``pclk_rst_n`` the pixel side copies the slot table from the APB
+  registers, so its ready outputs stay low until ``apb_rst_n`` has been
+  released, the memory side has drained and answered the restart handshake,
+  and the copy is done. ``STATUS.PCLK_READY`` and ``STATUS.MCLK_READY`` show when each
+  fast domain is ready.
+- At power-up you can release the three resets in any order, with all clocks
+  running. Program the slot table over APB once ``apb_rst_n`` is released.
+- In the test modes the reset pins drive the domains' synchronous resets
+  directly, as described in "Malachite-DPB OCC programming".
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` must be 0 in functional operation. Each
-``scan_out`` then follows the last flop of its chain, so leave it unused.
-The block has 24 scan chains, each of one clock domain and at most 1,400
-flops.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Domain
-     - Flops per chain
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - ``pclk``
-     - about 1,090
-   * - ``scan_in[21:16]``, ``scan_out[21:16]``
-     - ``mclk``
-     - about 940
-   * - ``scan_in[23:22]``, ``scan_out[23:22]``
-     - ``apb_clk``
-     - about 764
-
-Sequencing of the test controls is in "Malachite-DPB OCC programming".
+Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. Each
+``scan_out`` then follows the last flop of its chain and carries no meaning.
+Connect ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[23:0]`` and
+``scan_out[23:0]`` to the chip's test controller. The block has 24 chains,
+each of one clock domain and at most 1,400 flops. The sequences, the pin
+timing and the chain list are in "Malachite-DPB OCC programming".
 
 Power
 -----
 
-The supplies are VDD and VSS, with pins on M7 only. In run P3 a VDD and VSS
-pair of 0.544 um stripes, 0.672 um apart, repeats every 21.6 um across the
-width, 16 pairs in all, running the full height except above the keep-out,
-where the stripes stop at its north edge.
-Connect your grid to every stripe from above. The block's static IR analysis
-takes its sources on these pins and holds the drop inside the block to 3% of
-the supply, so your grid above M7 needs its own share of the chip's budget.
-For that analysis the block counts 41 mW of macros and about 30 mW of cells
-(planned estimate).
+The supplies are VDD and VSS. Their pins are on M7 only: 16 VDD and 16 VSS
+stripes of 0.544 um, in pairs with the VSS stripe 0.672 um west of the VDD
+stripe, repeating every 21.6 um. In run R7 the VSS stripes are centred at
+x = 2.080 um plus multiples of 21.6 um and the VDD stripes at x = 2.752 um plus
+multiples of 21.6 um. Fourteen pairs run the core's full height, from
+y = 1.07 to 211.96 um. The two east-most pairs stop at y = 41.07 um, at the
+north side of the keep-out. Connect your grid to every stripe from above.
+The block has no wire on M8 or M9, and its abstract leaves those layers free
+for your grid everywhere except over the keep-out.
 
-Hand-off views
---------------
-
-``make handoff`` builds every view from the routed design into
-``build/handoff/``. The corners are SS at 0.63 V and 100 C, and FF.
+Inside the block the grid is built by ``flow/pdn.tcl``:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
+   * - Layer
+     - Structure
+   * - M1, M2
+     - Cell rails along every row, 0.018 um
+   * - M5
+     - Straps of 0.12 um in pairs every 10.8 um. Over the two register
+       files, extra straps every 2.16 um.
+   * - M6
+     - Straps of 0.288 um in pairs every 10.8 um
+   * - M7
+     - The supply pins above
+   * - Macros
+     - Their M4 rails are tapped by the M5 straps that cross them
+
+The specification's limit of 3% per rail applies to the block's own static
+drop, from its M7 pins down to the cell rails. The sign-off IR check measured
+VDD 2.01% (14.1 mV) and VSS 2.13% (14.9 mV) on run R7, with each 256x256
+macro counted at 5 mW and each other macro at 2 mW. In a hierarchy the drops
+add. Your grid above M7 must therefore deliver the
+supply to the block's pins with a drop that, added to the block's own, stays
+within the chip's limit. Leave the block its 3% and give your own levels the
+rest.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the routed layout into
+``build/dpb/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
      - Content
-   * - GDS
-     - ``dpb.gds``
-     - Layout with the kit's cells and macros merged
-   * - LEF
-     - ``dpb.lef``
-     - Outline, pins, obstructions on M1 to M7 outside the keep-out
-   * - Liberty
-     - ``dpb_<mode>_<corner>.lib``
-     - Timing model for each of ``func``, ``shift`` and ``capture`` at SS
-       and FF
-   * - Netlist
-     - ``dpb.v``
-     - Routed netlist with scan chains
-   * - SPEF
-     - ``dpb.spef``
-     - Extracted parasitics of the routed design
-   * - SDC
-     - ``dpb_<mode>.sdc``
-     - Constraints of each mode, as kept in ``constraints/``
+   * - ``dpb.gds``
+     - Layout with the kit's cells merged. The kit has no layout for its
+       three macros, so the ten macro instances are empty cells that you
+       replace with the macros' own layouts
+   * - ``dpb.lef``
+     - Abstract: outline, signal pins, M7 supply pins, M1 to M7 obstructed
+       over the whole outline, and the keep-out blockage of the layout on
+       every layer, M8 and M9 included
+   * - ``lib/dpb_<mode>_<slow|fast>.lib``
+     - Timing model of each mode at each corner
+   * - ``sdc/dpb_<mode>.sdc``
+     - Constraints of each mode, gathered from ``constraints/`` into one file
+   * - ``dpb.v``
+     - Routed netlist with the scan chains, without tap, fill and decap
+       cells
+   * - ``dpb.spef``
+     - Parasitics extracted from the routed layout
+   * - ``dpb_scan_chains.txt``
+     - The stitched scan chains, in shift order, for the test team
 
-The Liberty models of the macros are typical only and derated by 10%, so
-every timing view is an estimate on that basis.
+The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0), ``shift``
+(``test_mode`` 1, ``scan_en`` 1) and ``capture`` (``test_mode`` 1,
+``scan_en`` 0). The ``slow`` models are at SS, 0.63 V and 100 C, and the
+``fast`` models at FF, 0.77 V and 0 C, so there are six models. Each is
+written from the routed layout and its extracted parasitics, with clocks
+propagated, under that mode's constraints. Its arcs therefore include the
+block's insertion delay from each clock pin. The kit's extraction rules have
+one corner, so one SPEF serves both. Use the model of each mode with the
+chip's constraints of the same mode. How closely the models follow the flat
+layout is recorded in "Hand-off views from R6 and R7" under runs/.
 
-Not yet delivered
------------------
+The constraints of each mode define the four clocks on their pins, hold
+``test_mode`` and ``scan_en`` by case analysis, give the port budgets above
+and bound every crossing. Use them when you time the chip with the block's
+netlist and SPEF in place of its model.
 
-None of the views above exists yet, because the flow ends at placement. The
-ports, registers and behaviour are fixed in "Malachite-DPB interface". The
-outline, pins and supply stripes on this page are those of run P3 and change
-with the outline until RTL freeze. The insertion figures are planned or
-trial estimates, and the power figures are planned. The block is not signed
-off.
+What the views do not cover
+---------------------------
+
+- The kit's SRAM macros have a typical Liberty view only. The block's
+  constraints derate them by 10% at both corners, so every timing figure
+  through a macro, in the models as in sign-off, is an estimate.
+- The clock-domain crossings inside the block are bounded by
+  ``set_max_delay -ignore_clock_latency`` with hold dropped. These bounds
+  are not carried by the Liberty models. They are met at block level, and in
+  flat chip timing they hold only if you read the block's constraints.
+- The ``shift`` constraints bound the north and AXI ports as asynchronous,
+  to 1.0 ns, since nothing samples them in shift. No model carries that
+  bound either.
+- The kit has no antenna rules, so antennas are not checked. The abstract
+  carries no antenna data.
+- IR drop is static only, with the load figures above. Dynamic drop and
+  electromigration are not analysed.
+- The SPEF has one extraction corner, and coupling between wires is not
+  analysed.
+- DRC is judged on the windows that the sign-off check draws. The raw
+  markers outside them were classified on run R6 ("DRC markers outside the
+  judged windows" under runs/):
+  the only rules beyond the stock ones that fire on the whole die,
+  M4.S.2 and M4.W.5, come from the kit's macro abstracts.
+- The models have no power data.
+- The path from ``scan_en`` to the scan enable pins of the ``pclk`` and
+  ``mclk`` registers is timed in no mode, since every mode holds
+  ``scan_en`` constant.

@@ -817,8 +817,11 @@ registered next to its pin with no logic between.
 Clock trees
 -----------
 
-Each PLL clock runs from its pin through its OCC into a buffered trunk on M6
-and M7 with double width and double spacing. The ``pclk`` trunk rises from
+Each PLL clock runs from its pin through a BUFx6f beside the pin, which
+drives the OCC's pulse gate and registers, through the OCC into a buffered
+trunk on M6 and M7. The trunk nets carry a rule of double width and double
+spacing, which the router does not apply (every trunk segment of run R7 is
+drawn at the default width), and the clock targets are met without it. The ``pclk`` trunk rises from
 the south-east corner and ends in four taps: one in the south band, and three
 columns of equal sink count over the macro row and the north band, fed from
 a junction at the height of the north band along the east side of the macro
@@ -995,12 +998,13 @@ Targets
    * - Setup and hold
      - closed in ``func``, ``shift``, ``capture`` at SS and FF, 5% OCV
      - sign-off
-     - met in every mode and corner on R5 (sign-off slack check, 57 of 57)
+     - met in every mode and corner on R7 (sign-off slack check, 57 of 57;
+       worst setup +40.1 ps, worst hold +12.4 ps)
    * - Crossings
      - 0.8 ns for multi-bit Gray and handshake crossings launched on
        ``pclk``, 1.0 ns elsewhere
      - sign-off
-     - met on R5 (sign-off crossings and slack checks)
+     - met on R7 (sign-off crossings and slack checks)
    * - Trial netlist
      - placed WNS within 5% of the period at SS with scan and clock gates
      - placement timing report
@@ -1009,40 +1013,42 @@ Targets
    * - Insertion delay
      - at most 420 ps, PLL pin to every ``pclk`` and ``mclk`` sink
      - own script
-     - R6: ``pclk`` 286.2 to 342.0 ps, ``mclk`` 248.2 to 280.4 ps at SS
+     - R7: ``pclk`` 296.3 to 351.5 ps, ``mclk`` 257.8 to 291.2 ps at SS,
+       the buffer at each PLL pin included
    * - Skew
      - at most 80 ps within ``pclk`` and within ``mclk``
      - own script
-     - R6: 55.7 ps and 32.2 ps at SS, 42.5 ps and 16.0 ps at FF
+     - R7: 55.3 ps and 33.5 ps at SS, 44.4 ps and 16.9 ps at FF
    * - Utilization
      - 53% at the floorplan
      - floorplan check
-     - 53.0% at the floorplan of R6 (floorplan check passes)
+     - 53.0% at the floorplan of R7, in the outline frozen at RTL freeze
+       (floorplan check passes)
    * - Static IR drop
      - 3% per rail
      - sign-off
-     - 2.14% (14.9 mV) on R6, after M5 straps were added over the
+     - 2.13% (14.9 mV) on R7, with M5 straps over the
        register files, whose rails the core's straps cross at most once
        (4.69% on R5)
    * - SLVT
      - at most 35% of cells
      - own script
-     - 4.1% of 125,000 cells on R6 (``scripts/check_slvt.py``)
+     - 3.66% of 125,244 cells on R7 (``scripts/check_slvt.py``)
    * - Scan
      - every chain at most 1,400 flops, one domain each
      - floorplan check, scan shift simulation
-     - 24 chains, at most 1,090 flops on R6, one domain each (floorplan
+     - 24 chains, at most 1,089 flops on R7, one domain each (scan chain
        check)
    * - Cells
      - at synthesis at most 1.5 times the sign-off size setting of 96,000
        cells (twice the planned 48,000), so 144,000
      - sign-off and flow report
-     - 104,591 at synthesis (78ea456) and 125,000 after routing in R6,
-       within 144,000
+     - 104,581 at synthesis (78ea456), 103,781 without buffers and ties,
+       and 125,244 after routing in R7, within 144,000
    * - Throughput
      - ``mb_cycles`` at most 240, ``hit_cycles`` at most 8
      - bench
-     - 229 and 8 (commit e13102b)
+     - 229 and 8 (full sign-off run on R7)
 
 .. list-table:: Verification results
    :header-rows: 1
@@ -1057,11 +1063,10 @@ Targets
      - RTL
      - 99.7% of lines, 99.7% of branches
    * - Mutants (sign-off mutants check)
-     - RTL, testbench before commit 643a230
-     - passes the bar with 9 survivors. 4 of them act only in test mode
-       (OCC and clock mux) and are answered by the OCC simulation. The 5
-       functional ones are answered by bench checks added in commit
-       643a230, each seen to fail on its mutant.
+     - RTL, testbench of commit bcc8ef9 (full sign-off run on R7)
+     - 96.7% of all and 85.0% of control mutants caught, 4 survivors, none
+       of them in test mode since the ``regs`` run checks test mode at the
+       ports. The survivors are listed with their reasons in the README.
    * - Four-state reset check
      - RTL of commit 30d943e
      - pass, 0 unknown control output samples in 800
@@ -1077,10 +1082,13 @@ Targets
      - no error
    * - Full sign-off run (``make signoff``)
      - layout R6
-     - 27 checks pass, among them timing in every mode and corner, DRC,
-       LVS, IR, the RTL check and the gate-level runs. ``clocks`` fails on
-       the OCC registers that hang on the clock ports, and ``record`` had
-       no row of figures. See "Second routed pass" under runs/.
+     - 27 checks pass; ``clocks`` fails on the OCC registers that hang on
+       the clock ports, and ``record`` had no row of figures. See "Second
+       routed pass" under runs/.
+   * - Full sign-off run (``make signoff``), clean checkout of caff26e
+     - layout R7
+     - SIGNOFF PASS, 28 checks pass and none fails, and every project
+       script passes. See "Third routed pass" under runs/.
 
 The first synthesis gave a cell count far from 48,000, so ``WINDOW_ENTRIES``
 went to 12 and the planned size was corrected to the measured one, as

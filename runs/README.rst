@@ -121,6 +121,17 @@ stage did not produce the figure.
      - 0 (router)
      - -
      - 125,000
+   * - R7
+     - 7326336, buffer at each PLL pin, frozen outline, ECO stage; rebuilt
+       from a clean checkout of caff26e with an equal DEF
+     - routed, ECO, extracted
+     - SS +27.3 / +133.0 / +501.8; FF +241.9 / +335.2 / +658.4
+     - 0
+     - FF +16.3 (pclk), +18.1 (mclk)
+     - 0
+     - 0 (router)
+     - 19,012
+     - 125,244
 
 Records:
 
@@ -130,3 +141,10 @@ Records:
   first sign-off run.
 - ``second_routed_pass.rst``: runs R2 to R5, the fixes of the sign-off
   failures on R1, the four-tap trunk and the full sign-off run on R5.
+- ``drc_markers.rst``: the raw DRC markers of R6 outside the judged
+  windows, by rule and by the shapes that cause them.
+- ``third_routed_pass.rst``: run R7, the clock buffer at the PLL pins, the
+  frozen outline, the ECO stage, and the recorded sign-off runs.
+- ``handoff_views.rst``: the hand-off views and the comparison of the
+  timing models with flat timing.
+- ``ci_time.rst``: where CI spent its time, and the steps side by side.
