@@ -403,3 +403,13 @@ Port by port the models still differ more than the groups: at SS up to
 port, which the models carry within the figures above. Paths through the
 macros rest on their typical-only views, and the rows that the check marks
 so are estimates.
+
+Clean checkout
+--------------
+
+``make handoff THREADS=4`` in a clean checkout of 42034d0 built the layout
+from synthesis (a DEF equal byte for byte to R7's) and every view, and both
+checks passed, in 31 minutes 21 seconds::
+
+  check_abstract: the abstract matches the routed layout
+  check_timing_model: every group within 3.0 ps or 0.1% of its slack
