@@ -246,3 +246,20 @@ and the capturing register hangs on tap ``c1``, 35 ps later, which the hold
 buffer covers. Both worst paths start at north input ports, whose budgets
 count from the mean clock arrival, so the spread of the trunk's taps is what
 they spend.
+
+Release run
+-----------
+
+``signoff run signoff/dpb.toml --release`` ran in a clean checkout of
+42034d0 (the checkout of 41b26f9 with the record of 42034d0, equal to that
+commit in every file) on the routed files of the record run, beside the end
+of that run, and took 2 hours 22 minutes on four jobs::
+
+  PASS  exceptions   3 of 3 items passed, 8488 s
+  PASS  clocks       27 of 27 items passed, 8491 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS dpb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the record run (setup +40.1 ps, hold +12.4 ps,
+IR 2.13%, mutants 96.7% and 85.0%).

@@ -15,6 +15,11 @@ checks passed and none failing, in 2 hours 3 minutes on four jobs, and every
 project script in it passed. The pending list is empty. The figures of that
 run are recorded in [runs/signoff.csv](runs/signoff.csv), and the run is
 described in [runs/third_routed_pass.rst](runs/third_routed_pass.rst).
+Release 1.0 is commit 42034d0: the release run (`signoff run
+signoff/dpb.toml --release`) on layout R7 in a clean checkout of that commit
+gave SIGNOFF PASS with 29 checks passed, the record check among them (21 of
+21 figures within 2% of the recorded run). See
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ![Floorplan of layout R7: the macro row of the two reference cache macros, the intra line macro and the four deblock line macros, the write-back FIFO register files and the 256x64 intra macro in the south band, cells coloured by the clock of the registers they feed, the pclk trunk with its four taps, the mclk trunk, the PLL keep-out and the pin edges](doc/images/dpb_floorplan.png)
 
