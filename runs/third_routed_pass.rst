@@ -149,8 +149,8 @@ domains behind the new buffer.
 Full run with the record
 ------------------------
 
-``make signoff SIGNOFF_ARGS=--record`` ran in a clean checkout of caff26e,
-with ``../shared`` beside it for the lock. It rebuilt the layout from
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean checkout of caff26e.
+It rebuilt the layout from
 synthesis in about five minutes (a DEF and netlist equal to R7's), and the
 sign-off took 2 hours 3 minutes on four jobs::
 
