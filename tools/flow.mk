@@ -81,5 +81,12 @@ define run_equiv
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
 endef
 
-# Clock insertion and skew of the routed design at one corner, SS or FF
-clock_report = DESIGN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CORNER=$(1) laypnr -exit scripts/clock_report.tcl
+# Clock insertion and skew of a routed design at one corner, SS or FF; the
+# second argument names another build folder
+clock_report = DESIGN=$(or $(2),$(BUILD))/final.odb SPEF=$(or $(2),$(BUILD))/final.spef CORNER=$(1) \
+  laypnr -exit scripts/clock_report.tcl
+
+# Scan enable arrival at the pclk and mclk scan flops of a routed design at
+# SS. An argument names another build folder.
+scan_en_report = DESIGN=$(or $(1),$(BUILD))/final.odb SPEF=$(or $(1),$(BUILD))/final.spef \
+  laypnr -exit scripts/scan_en_report.tcl
