@@ -89,7 +89,9 @@
       "tb/dpb_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/grouped_rows.txt"
+    ],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -79,12 +79,67 @@ base register is ``B`` is
 
 ``A = (B + lr * PITCH) * 16384 + lc * 256``
 
-with address bits 13:10 then XORed with ``{lr[1:0], lc[1:0]}``. Horizontally
-and vertically adjacent line blocks therefore fall in different DRAM banks,
-and the map stays one to one because a line-block row never crosses a
-16 KB boundary inside another. Write-back and cache fills use this one map, so
-the 4:2:0 chroma rows of two macroblock rows that share a line block at 8 bits
-go to the same line block. ``PITCH * 64`` must be at least ``WIDTH_MBS``.
+with address bits 13:10 then XORed with a value that depends on the release.
+Bits 13:12 select the DRAM bank group and bits 11:10 the bank inside the
+group:
+
+.. list-table:: Bank bits of line block (``lr``, ``lc``)
+   :header-rows: 1
+
+   * - Release
+     - XOR on bits 13:10
+     - Bits 13:12, bank group
+     - Bits 11:10, bank in the group
+   * - 1.0
+     - ``{lr[1:0], lc[1:0]}``
+     - ``lc[5:4] ^ lr[1:0]``
+     - ``lc[3:2] ^ lc[1:0]``
+   * - 1.1
+     - ``{lc[1:0], lr[1:0]}``
+     - ``lc[5:4] ^ lc[1:0]``
+     - ``lc[3:2] ^ lr[1:0]``
+
+Release 1.0 is the signed-off design. Release 1.1 is an ECO on it that changes
+only this XOR, and nothing else that you see at the ports or registers. In
+each release, write-back and cache fills use the one map, so the 4:2:0 chroma
+rows of two macroblock rows that share a line block at 8 bits go to the same
+line block. ``PITCH * 64`` must be at least ``WIDTH_MBS``.
+
+The map stays one to one in both releases. The XOR changes only bits 13:10,
+and its value follows from bits that it leaves alone. ``lc[1:0]`` is held in
+bits 9:8, and bits 39:14 hold ``B + lr * PITCH + lc[7:6]``, where ``lc[7:6]``
+is less than ``PITCH``, so ``lr`` is their quotient by ``PITCH`` after ``B``
+is taken off.
+
+Adjacent line blocks of one plane fall in these banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release 1.0
+     - Release 1.1
+   * - ``lc`` to ``lc + 1``
+     - Another bank of the same group, except from ``lc`` = 15 (mod 16),
+       which changes the group, and from ``lc`` = 7 (mod 16), which stays in
+       the same bank and DRAM row.
+     - Another bank group, except from ``lc`` = 31 (mod 32), which changes
+       the bank inside the group.
+   * - ``lr`` to ``lr + 1``
+     - Another bank group.
+     - Another bank of the same group.
+
+In release 1.1 the bank group is ``lc[5:4] ^ lc[1:0]``. A step from ``lc`` to
+``lc + 1`` always changes ``lc[1:0]``, so it keeps the group only if
+``lc[5:4]`` changes by the same XOR. ``lc[5:4]`` changes only where
+``lc[3:0]`` is 15, and ``lc[1:0]`` then goes from 3 to 0, an XOR of 3.
+``lc[5:4]`` changes by 3 only if the carry runs through bit 4 into bit 5,
+which is ``lc`` = 31 (mod 32). A line-block row of ``W = WIDTH_MBS`` columns
+therefore has exactly ``floor((W - 1) / 32)`` horizontal steps that stay in
+one bank group in release 1.1 (7 of 255 at 4096 samples), and exactly
+``floor((W - 1) / 16)`` that leave it in release 1.0. Because the group in
+1.1 depends on ``lc`` alone, all line blocks of one column, in both planes
+and every row, share one bank group.
 
 Reference request and response (north, ``pclk``)
 ------------------------------------------------
@@ -337,14 +392,23 @@ map, and a row of a bank holds the addresses that share bits 39:16. A burst
 opens a row when the last burst to its bank, read or write, was in another
 row.
 
+The window holds 12 bursts (``WINDOW_ENTRIES``), and a write keeps its entry
+until its B response. Of the bursts waiting in the current direction, the
+scheduler issues one whose row is the last row it issued in that bank before
+one in another row, and the oldest first among equals. It keeps one direction
+for up to eight bursts and then turns. If the other direction has nothing to
+issue, it takes the oldest waiting burst of the first direction, in whatever
+row, and starts a new run with it. A burst that has waited 63 ``mclk``
+cycles goes ahead of every other.
+
 The four tiles of a line block share one bank and one row, and the
 write-back FIFO presents a macroblock's tiles line block by line block.
 Grouped by bank and row, a line block's tiles therefore open at most one
 row, which is one open in every four tile writes. Fills leave in request
 order, so they cannot be grouped, and they can come between two tiles of one
-line block only where the scheduler turns from writes to reads. It keeps one
-direction for up to eight bursts, which is two line blocks of tiles, so at
-most one line block in two is split, and each split costs at most one more
+line block only where the scheduler turns from writes to reads. A run of
+eight bursts in one direction is two line blocks of tiles, so at most one
+line block in two is split, and each split costs at most one more
 open. The bound is therefore three opens in every eight tile writes:
 
 - In the sustained workload, at most 37.5% of the tile writes open a row.
@@ -353,9 +417,149 @@ The testbench counts the opens in its AXI memory, in the order in which the
 bursts are accepted, and its workload run (``test=workload``) prints the
 share as ``write_row_open_percent`` and fails above the bound. It also
 prints ``read_row_open_percent`` for the fills, which follows the
-reference pattern and has no bound. The workload run measured 28% for the
-tile writes (432 of 1,536) and 97% for the fills (1,131 of 1,169), both on
-the RTL and on the routed netlist of layout R6.
+reference pattern and has no bound.
+
+The testbench also decodes the address of every AR and AW with its own copy
+of the map, trying each slot entry that the block may still use, and fails a
+burst that is not a line block (AR) or a tile of one (AW) inside the picture
+of a programmed slot. Over the tile writes, and separately over the fills, it
+takes each pair of consecutive bursts, in accepted order, whose line blocks
+(bits 39:8) differ. The workload run prints the share of those pairs whose
+bank group (bits 13:12) is equal, in percent rounded to the nearest integer,
+as ``write_group_stay_percent`` and ``fill_group_stay_percent``. These have no
+bound. Every run checks each such pair against the rule of its release, and
+fails on a mismatch. A pair stays in one group exactly when both line blocks
+give the same ``lc[5:4] ^ lr[1:0]`` in release 1.0, or the same
+``lc[5:4] ^ lc[1:0]`` in release 1.1. The log of each run also counts the
+pairs by kind (same column, horizontal neighbour, other).
+
+.. list-table:: Workload run on the RTL, seed 1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - ``write_row_open_percent``
+     - 28 (432 of 1,536)
+     - 25 (387 of 1,536)
+   * - ``read_row_open_percent``
+     - 97 (1,131 of 1,169)
+     - 98 (1,150 of 1,169)
+   * - ``write_group_stay_percent``
+     - 1 (2 of 383)
+     - 76 (290 of 383)
+   * - ``fill_group_stay_percent``
+     - 33 (382 of 1,168)
+     - 62 (725 of 1,168)
+
+Release 1.0 gave the same row figures on the routed netlist of layout R6.
+
+Both group figures rise in release 1.1, because most changes in the workload
+are between line blocks of one column: from the luma to the chroma line
+block of a macroblock, and between the two luma line blocks of a macroblock
+at 10 bits. Release 1.1 keeps every such change in one bank group, and 1.0
+kept none of them there. Of the changes between horizontal neighbours, which
+the workload has only among the fills (31), all stayed in one group in 1.0
+and none in 1.1.
+
+.. list-table:: Changes of line block in the workload run, pairs that stay in one bank group
+   :header-rows: 1
+
+   * - Kind
+     - Fills, 1.0
+     - Fills, 1.1
+     - Tile writes, 1.0
+     - Tile writes, 1.1
+   * - Same column
+     - 178 of 715
+     - 715 of 715
+     - 0 of 288
+     - 288 of 288
+   * - Horizontal neighbour
+     - 31 of 31
+     - 0 of 31
+     - none
+     - none
+   * - Other
+     - 173 of 422
+     - 10 of 422
+     - 2 of 95
+     - 2 of 95
+
+In the workload the write-back order already keeps each line block together,
+so a scheduler that issues in arrival order meets the 37.5% bound as well.
+The grouping itself is checked by a case whose write-back order alternates
+between two rows of one bank. The hazards run (``test=hazards``) ends with
+it, reading the macroblocks from ``tests/cases/grouped_rows.txt``:
+
+- 32 macroblocks at 8 bits and 4:2:2, all in macroblock row 0, at columns 0,
+  5, 10, 15, 64, 69, 74, 79, 128, 133, 138, 143, 192, 197, 202 and 207 of
+  slot 7 and then of slot 8.
+- Both slots are 256 macroblocks wide, so ``PITCH`` is 4 and a line-block row
+  of a plane fills exactly one DRAM row. These columns put line-block row 0
+  in bank 0 in both planes.
+- Release 1.1 moves these line blocks to other banks, so its case takes the
+  columns 0, 17, 34, 51, 64, 81, 98, 115, 128, 145, 162, 179, 192, 209, 226
+  and 243, which its map puts in bank 0 (``lc[5:4] = lc[1:0]`` and
+  ``lc[3:2] = 0``). With the columns of release 1.0, every line block of the
+  case opens a row under the 1.1 map whatever the scheduler does, since the
+  luma and chroma line blocks of one column then share a bank and no other
+  column of the window does.
+- A macroblock writes one luma line block and then one chroma line block,
+  four tiles each. The write-back order therefore goes four tiles to the luma
+  row of bank 0, four to the chroma row, and back to the luma row with the
+  next macroblock.
+- The memory is always ready and answers each write after 2 ``mclk`` cycles.
+
+The pixel port delivers a tile every 4.25 ``pclk`` cycles (34 beats for 8
+tiles), and the write channel takes one about every five ``mclk`` cycles, so
+the write-back FIFO backs up and the window stays full after the first few
+macroblocks. A scheduler that issues in arrival order opens a row at every
+line block, one open in four tile writes. A full window spans three line blocks of the
+write-back order, for example luma, chroma and luma. Once the scheduler has
+opened the luma row, both luma line blocks are hits and it issues them
+first, eight writes in all. The next luma line block lies behind the chroma
+line block that still waits, outside the window, so the scheduler opens the
+chroma row next, and that run again takes two line blocks. The direction
+rule would end a run after eight writes as well. A scheduler that groups by
+bank and row therefore opens one row in eight tile writes. The bound lies
+halfway, at three opens in 16 tile writes, and the line blocks written
+before the window fills, which open one row each, stay within its margin:
+
+- In the grouping case, at most 18.75% of the tile writes open a row.
+
+The hazards run counts the opens of this phase alone, prints the share as
+``grouped_row_open_percent`` and fails above the bound. On the RTL it
+measured 34 opens (13%): one for each of the first four line blocks and one
+for every eight tiles after them. Note that the
+grouping needs waiting tiles in the window. Writes that wait for their W
+data or their B response keep their entries, so a slow write channel leaves
+fewer tiles to choose from. The case keeps the channel fast for that reason.
+
+.. list-table:: Row opens in the grouping case (256 tile writes)
+   :header-rows: 1
+
+   * - Scheduler
+     - Opens
+     - Share
+     - Source
+   * - Arrival order
+     - 64
+     - 25%
+     - derived, and measured with the scheduler changed to issue in
+       arrival order (the run fails)
+   * - Grouping with a full window
+     - 32
+     - 12.5%
+     - derived
+   * - Bound
+     - 48
+     - 18.75%
+     -
+   * - RTL
+     - 34
+     - 13%
+     - measured, ``test=hazards``
 
 APB register port (west, ``apb_clk``)
 -------------------------------------

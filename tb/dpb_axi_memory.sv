@@ -138,6 +138,178 @@ module dpb_axi_memory
     return opened;
   endfunction
 
+  // Tiled map of the picture layout
+  function automatic bit [39:0] tiled_address(bit [25:0] base, bit [7:0] pitch, int row, int column);
+    bit [39:0] address;
+    address = (40'(base) + 40'(row) * 40'(pitch)) * 40'd16384 + 40'(column) * 40'd256;
+    address[13:10] = address[13:10] ^ {2'(row), 2'(column)};
+    return address;
+  endfunction
+
+  // Bank group of a line block
+  function automatic bit [1:0] bank_group(int row, int column);
+    return 2'(column >> 4) ^ 2'(row);
+  endfunction
+
+  typedef struct {
+    bit valid;
+    int slot;
+    bit plane;
+    int row;
+    int column;
+  } line_block_t;
+
+  // Every slot entry seen in the run stays, because fills and tile writes
+  // computed from an old entry may still leave after a slot write, or leave
+  // again after an mclk reset
+  slot_config_t slot_frames [16][$];
+  bit [78:0]    slot_keys [16][$];
+  bit [78:0]    noted_key [16];
+  int           slot_entry_count;
+
+  function automatic void note_slot(int slot, slot_config_t frame);
+    bit [78:0] key;
+    key = {frame.luma_base, frame.chroma_base, frame.pitch, frame.width_mbs, frame.height_mbs, frame.chroma422,
+           frame.bit10};
+    if (key == noted_key[slot] || frame.width_mbs == 0 || frame.pitch == 0 || frame.height_mbs == 0) begin
+      return;
+    end
+    noted_key[slot] = key;
+    foreach (slot_keys[slot][k]) begin
+      if (slot_keys[slot][k] == key) begin
+        return;
+      end
+    end
+    slot_keys[slot].push_back(key);
+    slot_frames[slot].push_back(frame);
+    slot_entry_count++;
+  endfunction
+
+  // Line-block rows of a plane
+  function automatic int line_rows(slot_config_t frame, bit plane);
+    int rows;
+    rows = (plane && !frame.chroma422 ? 8 : 16) * int'(frame.height_mbs);
+    return frame.bit10 ? (rows + 7) / 8 : (rows + 15) / 16;
+  endfunction
+
+  // Find the line block that starts at address by trying every slot entry,
+  // newest first. Bits 39:14 hold base + row * pitch + column[7:6]. The bank
+  // XOR changes only bits 13:10 and follows row[1:0] and column[1:0], so a
+  // candidate row gives one column, which must map back to the address.
+  function automatic line_block_t decode_line(bit [39:0] address);
+    line_block_t block;
+    block.valid = 0;
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int k = slot_frames[slot].size() - 1; k >= 0; k--) begin
+        slot_config_t frame;
+        frame = slot_frames[slot][k];
+        for (int plane = 0; plane < 2; plane++) begin
+          bit [25:0] base;
+          longint units;
+          int rows;
+          base = plane ? frame.chroma_base : frame.luma_base;
+          units = longint'(address[39:14]) - longint'(base);
+          rows = line_rows(frame, 1'(plane));
+          if (units < 0 || units > longint'(rows - 1) * longint'(frame.pitch) + 3) begin
+            continue;
+          end
+          for (int high = 0; high < 4 && high <= units; high++) begin
+            bit [39:0] flips;
+            int row;
+            int column;
+            if ((units - high) % frame.pitch != 0) begin
+              continue;
+            end
+            row = int'((units - high) / frame.pitch);
+            flips = tiled_address(0, 0, row, int'(address[9:8]));
+            column = 64 * high + int'({address[13:10] ^ flips[13:10], address[9:8]});
+            if (row < rows && column < int'(frame.width_mbs)
+                && tiled_address(base, frame.pitch, row, column) == {address[39:8], 8'h00}) begin
+              block = '{1, slot, 1'(plane), row, column};
+              return block;
+            end
+          end
+        end
+      end
+    end
+    return block;
+  endfunction
+
+  // Bank-group changes between consecutive bursts, indexed by direction
+  // (fills 0, tile writes 1) and by class (same column, horizontal
+  // neighbour, other)
+  int          decoded_bursts [2];
+  bit          burst_seen [2];
+  bit [39:0]   previous_address [2];
+  line_block_t previous_block [2];
+  int          group_pairs [2];
+  int          group_stays [2];
+  int          class_pairs [2][3];
+  int          class_stays [2][3];
+
+  // Check one burst address and its change of bank group
+  function automatic void check_burst_address(bit write, bit [39:0] address);
+    line_block_t block;
+    string channel;
+    channel = "AR";
+    if (write) begin
+      channel = "AW";
+    end
+    block = decode_line(address);
+    if (block.valid) begin
+      decoded_bursts[write]++;
+    end else if (write) begin
+      report_error($sformatf("address check: AW %010h is no tile of a line block inside the picture of a programmed slot",
+                             address));
+    end else begin
+      report_error($sformatf("address check: AR %010h is no line block inside the picture of a programmed slot",
+                             address));
+    end
+    if (burst_seen[write] && previous_address[write][39:8] != address[39:8]) begin
+      line_block_t earlier;
+      bit stays;
+      earlier = previous_block[write];
+      stays = previous_address[write][13:12] == address[13:12];
+      group_pairs[write]++;
+      group_stays[write] += int'(stays);
+      if (block.valid && earlier.valid) begin
+        int kind;
+        if (earlier.slot == block.slot && earlier.column == block.column) begin
+          kind = 0;
+        end else if (earlier.slot == block.slot && earlier.plane == block.plane && earlier.row == block.row
+                     && block.column == earlier.column + 1) begin
+          kind = 1;
+        end else begin
+          kind = 2;
+        end
+        class_pairs[write][kind]++;
+        class_stays[write][kind] += int'(stays);
+        if (stays && bank_group(earlier.row, earlier.column) != bank_group(block.row, block.column)) begin
+          report_error($sformatf("address check: %s %010h after %010h stays in one bank group, against the map's rule",
+                                 channel, address, previous_address[write]));
+        end
+        if (!stays && bank_group(earlier.row, earlier.column) == bank_group(block.row, block.column)) begin
+          report_error($sformatf("address check: %s %010h after %010h changes bank group, against the map's rule",
+                                 channel, address, previous_address[write]));
+        end
+      end
+    end
+    burst_seen[write] = 1;
+    previous_address[write] = address;
+    previous_block[write] = block;
+  endfunction
+
+  // Figures for the log
+  function automatic int group_stay_percent(bit write);
+    return group_pairs[write] == 0 ? 0 : (200 * group_stays[write] + group_pairs[write]) / (2 * group_pairs[write]);
+  endfunction
+
+  function automatic string group_summary(bit write);
+    return $sformatf("%0d line-block changes, %0d in one bank group: same column %0d (%0d in one group), horizontal neighbour %0d (%0d), other %0d (%0d)",
+                     group_pairs[write], group_stays[write], class_pairs[write][0], class_stays[write][0],
+                     class_pairs[write][1], class_stays[write][1], class_pairs[write][2], class_stays[write][2]);
+  endfunction
+
   int errors;
 
   function automatic void report_error(string message);
@@ -296,6 +468,7 @@ module dpb_axi_memory
             burst.resp[$urandom_range(7)] = error_code();
           end
         end
+        check_burst_address(0, araddr);
         read_queue.push_back(burst);
         reads_accepted++;
         read_bursts++;
@@ -313,6 +486,7 @@ module dpb_axi_memory
         if (write_in_flight(awaddr, 0)) begin
           report_error($sformatf("AXI AW to tile %010h issued before the B of the previous write to it", awaddr));
         end
+        check_burst_address(1, awaddr);
         request.id = awid;
         request.address = awaddr;
         request.epoch = epoch;

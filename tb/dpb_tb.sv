@@ -15,6 +15,7 @@ module dpb_tb;
   localparam int SLOT_WAIT_LIMIT = 1;
   localparam int MB_CYCLE_LIMIT = 240;
   localparam int WRITE_ROW_OPENS_PER_8 = 3;
+  localparam int GROUPED_ROW_OPENS_PER_16 = 3;
 
   // clocks, resets and test controls
   real         pclk_period = 1.0;
@@ -481,6 +482,16 @@ module dpb_tb;
       end
     end
   endfunction
+
+  // Give the address check every slot entry the block may use
+  always @(posedge pclk) begin
+    for (int s = 0; s < 16; s++) begin
+      u_memory.note_slot(s, model.slots[s]);
+      if (slot_in_flight[s]) begin
+        u_memory.note_slot(s, slot_next[s]);
+      end
+    end
+  end
 
   // North ports: handshakes, checks and drivers, once per pclk edge. A test
   // phase that drives the ports itself sets north_manual.
@@ -1160,6 +1171,10 @@ module dpb_tb;
              u_memory.write_errors, u_memory.read_write_overlaps);
     $display("[%0t] %s: DRAM rows opened by %0d of %0d reads and %0d of %0d tile writes", $realtime, test_name,
              u_memory.read_row_opens, u_memory.read_bursts, u_memory.write_row_opens, u_memory.write_bursts);
+    $display("[%0t] %s: address check decoded %0d fills and %0d tile writes against %0d slot entries", $realtime,
+             test_name, u_memory.decoded_bursts[0], u_memory.decoded_bursts[1], u_memory.slot_entry_count);
+    $display("[%0t] %s: fills: %s", $realtime, test_name, u_memory.group_summary(0));
+    $display("[%0t] %s: tile writes: %s", $realtime, test_name, u_memory.group_summary(1));
     if (reason != "") begin
       fail(reason);
     end
@@ -1763,6 +1778,13 @@ module dpb_tb;
                        u_memory.write_bursts, WRITE_ROW_OPENS_PER_8));
       end
     end
+
+    // Report bank-group changes between line blocks
+    if (u_memory.group_pairs[0] == 0 || u_memory.group_pairs[1] == 0) begin
+      fail("workload gave no change of line block to count bank groups on");
+    end
+    $display("FIGURE write_group_stay_percent %0d", u_memory.group_stay_percent(1));
+    $display("FIGURE fill_group_stay_percent %0d", u_memory.group_stay_percent(0));
   endtask
 
   // 4:2:0 8-bit, with chroma line blocks shared by two macroblock rows
@@ -2780,9 +2802,78 @@ module dpb_tb;
       end
     end
     $display("[%0t] %s: slot writes behind waiting requests done for every slot", $realtime, test_name);
+    grouped_rows();
     probe_hits(4, 2, 3);
     wait_writes(20000);
     check_dram();
+  endtask
+
+  // Write-back order that alternates between two DRAM rows of one bank,
+  // read from the case file, with the row opens of this phase alone
+  task automatic grouped_rows();
+    int file;
+    int count;
+    int opens;
+    int bursts;
+    string line;
+    string kind;
+    int values [5];
+    string cases;
+    string case_file;
+
+    wait_north_idle(10000);
+    wait_writes(20000);
+    opens = u_memory.write_row_opens;
+    bursts = u_memory.write_bursts;
+
+    // Queue the macroblocks of the case, from another folder of cases if
+    // +cases names one
+    cases = "tests/cases";
+    void'($value$plusargs("cases=%s", cases));
+    case_file = {cases, "/grouped_rows.txt"};
+    file = $fopen(case_file, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", case_file));
+      return;
+    end
+    count = 0;
+    while ($fgets(line, file) != 0) begin
+      if ($sscanf(line, "%s", kind) != 1 || kind.substr(0, 0) == "#") begin
+        continue;
+      end
+      if (kind == "slot" && $sscanf(line, "slot %d %d %d %d %d", values[0], values[1], values[2], values[3],
+                                    values[4]) == 5) begin
+        program_slot(values[0], traffic.make_slot(values[0], values[1], values[2], 1'(values[3]), 1'(values[4]), 0));
+      end else if (kind == "memory" && $sscanf(line, "memory %d %d", values[0], values[1]) == 2) begin
+        u_memory.ready_percent = values[0];
+        u_memory.write_latency_min = values[1];
+        u_memory.write_latency_max = values[1];
+      end else if (kind == "mb" && $sscanf(line, "mb %d %d %d", values[0], values[1], values[2]) == 3) begin
+        traffic.push_macroblock(values[0], values[1], values[2], 900 + count, -1, 0, 0);
+        count++;
+      end else begin
+        fail($sformatf("%s: line not understood: %s", case_file, line));
+      end
+    end
+    $fclose(file);
+    if (count == 0) begin
+      fail($sformatf("%s holds no macroblock", case_file));
+      return;
+    end
+    wait_north_idle(20000);
+    wait_writes(20000);
+    u_memory.ready_percent = 100;
+
+    // Check the row opens against the bound of the case
+    opens = u_memory.write_row_opens - opens;
+    bursts = u_memory.write_bursts - bursts;
+    $display("[%0t] %s: %0d macroblocks of %s, DRAM rows opened by %0d of %0d tile writes", $realtime, test_name,
+             count, case_file, opens, bursts);
+    $display("FIGURE grouped_row_open_percent %0d", bursts == 0 ? 0 : (200 * opens + bursts) / (2 * bursts));
+    if (bursts == 0 || opens * 16 > bursts * GROUPED_ROW_OPENS_PER_16) begin
+      fail($sformatf("%0d of %0d tile writes of %s opened a DRAM row, more than %0d in 16", opens, bursts,
+                     case_file, GROUPED_ROW_OPENS_PER_16));
+    end
   endtask
 
   // Requests over five line rows and two line columns at 10 bits, so that
