@@ -98,7 +98,10 @@ sign-off holds ``scan_en`` at 1 in ``shift`` and at 0 in ``capture``, so
 the switching of ``scan_en`` is timed only in the layout flow, and shown by
 the simulations below. The same holds for ``test_mode``, which drives the
 static APB clock mux, so a change while ``scan_clk`` or ``apb_clk`` is high
-can cut a clock phase short.
+can cut a clock phase short. The arrival of ``scan_en`` at the scan flops of
+the ``pclk`` and ``mclk`` domains is bounded on the routed layout by the
+scan enable report, whose bounds hold only while you keep the ``scan_en``
+window above ("Malachite-DPB specification", section "Scan enable timing").
 
 Entering test mode
 ------------------

@@ -593,6 +593,99 @@ their read sides on ``mclk``. The chains are cut along a space-filling path
 through each domain, and each chain starts with the falling-edge flops of its
 own part of the path, so their number differs from chain to chain.
 
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+Every sign-off mode holds ``scan_en`` constant, and the layout constraints
+cut ``scan_clk`` from the PLL clocks, so no mode times ``scan_en`` to the SE
+pins of the ``pclk`` and ``mclk`` scan flops. Two windows bound that path
+instead. After ``scan_en`` falls, every SE pin must be at 0 before the launch
+pulse of its domain's OCC. After ``scan_en`` rises, every SE pin must be at 1
+before the next shift edge. Each bound is the latest arrival of the
+transition at an SE pin, counted from the ``scan_en`` port at SS with the late
+derate of 1.05.
+
+The fall is counted on the PLL clock of period T. Let E be the rising edge at
+which the first stage of ``u_scan_en_sync`` takes the fall. The second stage
+takes it at E + T and raises ``scan_en_fell``, the falling-edge flop sets
+``pll_enable`` at E + 1.5T, and the pulse gate passes the launch pulse at
+E + 2T. In the worst phase the fall reaches the first stage just after an
+edge but inside its hold window, and the stage may still take it, so E can lie
+up to that hold time before the fall arrives. The tester moves ``scan_en``
+against ``scan_clk``, which bears no relation to the PLL, so its window only
+fixes where the count starts.
+
+The rise is counted on ``scan_clk``. You raise ``scan_en`` at most 2.5 ns
+after a falling edge of ``scan_clk`` at the pin, and the next rising edge,
+the first shift pulse, comes 5.0 ns after that falling edge at 100 MHz and a
+50% duty cycle. With ``scan_clk`` stopped low, the next rising edge also comes
+at least 2.5 ns after the rise ("Malachite-DPB OCC programming", section
+"Capture").
+
+.. list-table:: Bounds on the arrival of scan_en at an SE pin, SS (ps)
+   :header-rows: 1
+
+   * - Term
+     - Fall, ``pclk``
+     - Fall, ``mclk``
+     - Rise, both domains
+   * - Port change to the edge that samples SE
+     - 2,000 (2T)
+     - 2,500 (2T)
+     - 2,500
+   * - Hold window of the first synchronizer stage
+     - -70
+     - -70
+     -
+   * - Clock insertion to the scan flops, at least
+     - +200
+     - +200
+     - +300
+   * - SE setup of the scan flop
+     - -122
+     - -122
+     - -101
+   * - Setup uncertainty of the clock
+     - -30
+     - -40
+     - -300
+   * - Bound
+     - 1,978
+     - 2,468
+     - 2,399
+
+The setup and hold terms are the largest values in the SS tables of the
+SDFH and SDFL cells (SE falling and rising) and of the synchronizer's
+DFFHQNx1 (D falling), whatever the slews. For the fall, the insertion is the
+earliest PLL edge at a scan flop less the latest at the first synchronizer
+stage, with early and late derates. Both hang on the buffer at the PLL pin,
+and layout R7 gives 259.5 ps on ``pclk`` and 222.7 ps on ``mclk``. For the
+rise, it is the earliest ``scan_clk`` edge at a scan flop of the domain,
+counted from the pin through the OCC's scan gate, 377.9 ps and 342.2 ps on
+R7. Falling-edge flops see their first active edge half a period later in
+both windows, so the bounds, which the rising-edge flops set, cover them.
+
+Three terms are assumed rather than measured. The tester keeps the pin
+window of "Malachite-DPB OCC programming", section "Pin timing". The path
+from the port to the synchronizer counts as 0 ps, so the bound does not
+depend on where the ``scan_en`` tree taps the OCCs (on R7 it takes 382 ps,
+which stays as margin). The insertion is at least the floor in the table,
+and the report below fails when a layout gives less.
+
+No sign-off mode can carry these checks. With ``scan_en`` left free in
+``capture``, every SE pin and the first synchronizer stage become crossings
+from ``scan_clk`` under the 1.0 ns bound, which counts the 2.5 ns input
+delay, so they all fail. A bound that fits the fall would be about 5 ns,
+above the 1.0 ns that the limits allow any ``set_max_delay``, and it would
+still count from ``scan_clk`` rather than from the PLL edge that the
+synchronizer picks. With ``scan_en`` free in ``shift``, the rise becomes an
+ordinary setup check, but the synchronizer input fails the same crossing
+bound, and only a full false path, which the crossing check of sign-off
+refuses, would clear it. ``scripts/scan_en_report.tcl`` therefore measures
+both windows on the routed design with extracted parasitics, in ``make
+signoff`` and in ``make scan-en``, and fails on a miss, on a missing arrival
+and on an insertion below its floor. It changes nothing in the design.
+
 Floorplan
 ---------
 
