@@ -23,7 +23,7 @@ LAYOUT_TOOLS = tools/flow.mk tools/layout_checks.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place netlist check early equiv cts route eco gds clocks signoff handoff clean FORCE
+.PHONY: synth floorplan place netlist check early equiv cts route eco gds clocks scan-en scan-en-eco1 signoff signoff-eco1 handoff handoff-eco1 clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -112,6 +112,89 @@ $(BUILD)/final.gds: $(BUILD)/gds.key
 	BUILD_DIR=$(BUILD) python3 flow/stream.py > $(BUILD)/6_stream.log 2>&1 || { rm -f $@; tail -20 $(BUILD)/6_stream.log; exit 1; }
 	grep '^stream:' $(BUILD)/6_stream.log
 
+# Release 1.1: the bank map ECO, a metal-only change of the routed design of
+# release 1.0 in its own folder. The RTL, model and bench changes are patches
+# applied to a copy of the sources, and the patched RTL is synthesized again
+# as the reference of the equivalence checks.
+ECO1 ?= build/eco1
+ifeq ($(abspath $(BUILD)),$(abspath $(ECO1)))
+$(error BUILD names the ECO folder $(ECO1); its targets end in -eco1)
+endif
+ECO1_PATCHES = eco/rtl.patch eco/bench.patch
+ECO1_SRC = $(ECO1)/src
+ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_SOURCES = $(ECO1_PATCHES) scripts/eco_copy.py design.json $(sort $(shell find rtl model tb tests -type f))
+ECO1_MODES = func shift capture
+
+.PHONY: eco1 eco1-src eco1-synth eco1-equiv eco1-report
+
+eco1: $(ECO1)/final.gds $(ECO1)/synth.v $(ECO1)/7_eco1_report.txt
+eco1-src: $(ECO1_SRC)/design.json
+eco1-synth: $(ECO1)/synth.v
+
+$(ECO1)/src.key: FORCE
+	$(call stage_key,$(ECO1_SOURCES))
+
+$(ECO1_SRC)/design.json: $(ECO1)/src.key
+	python3 scripts/eco_copy.py --out $(ECO1_SRC) $(ECO1_PATCHES)
+
+$(ECO1)/synth.key: $(ECO1_SRC)/design.json FORCE
+	$(call stage_key,$(ECO1_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/flow.mk)
+
+$(ECO1)/synth.v: BUILD = $(ECO1)
+$(ECO1)/synth.v: $(ECO1)/synth.key
+	printf '%s\n' $(ECO1_RTL_FILES) > $(ECO1)/rtl.f
+	$(run_synth)
+
+# Rewire the XOR terms on the routed database of release 1.0, and route the
+# touched nets again
+$(ECO1)/eco1.key: $(BUILD)/final.def FORCE
+	$(call stage_key,$(BUILD)/eco.key $(CONSTRAINTS) $(LAYOUT_TOOLS) flow/setup.tcl flow/eco1.tcl)
+
+$(ECO1)/final.def: $(ECO1)/eco1.key
+	BUILD_DIR=$(ECO1) ECO_START=$(BUILD)/final.odb SDC=$(SDC_LAYOUT) \
+	  $(call run_layout,flow/eco1.tcl,$(ECO1)/7_eco1.log,$(ECO_CHECKS),$(TREE_MESSAGES))
+	cp $(BUILD)/scan_chains.txt $(BUILD)/2_floorplan.def $(ECO1)/
+	cat $(ECO1)/7_eco1_edits.txt
+
+$(ECO1)/gds.key: $(ECO1)/final.def FORCE
+	$(call stage_key,$(ECO1)/eco1.key flow/stream.py)
+
+$(ECO1)/final.gds: $(ECO1)/gds.key
+	BUILD_DIR=$(ECO1) python3 flow/stream.py > $(ECO1)/7_stream.log 2>&1 || { rm -f $@; tail -20 $(ECO1)/7_stream.log; exit 1; }
+	grep '^stream:' $(ECO1)/7_stream.log
+
+# Slack before and after the ECO in each sign-off mode, and the cells and
+# nets that changed
+eco1-report: $(ECO1)/7_eco1_report.txt
+$(ECO1)/report.key: $(ECO1)/final.def FORCE
+	$(call stage_key,$(ECO1)/eco1.key flow/eco1_timing.tcl scripts/eco_compare.py)
+
+$(ECO1)/7_eco1_report.txt: $(ECO1)/report.key
+	rm -f $(ECO1)/timing_*.txt
+	gates="$$(awk '$$1 ~ /^u_/ {print $$2}' $(ECO1)/7_eco1_edits.txt | sort -u | tr '\n' ' ')"; \
+	for mode in $(ECO1_MODES); do \
+	  for stage in before:$(BUILD)/final.odb after:$(ECO1)/final.odb; do \
+	    GATES="$$gates" DESIGN=$${stage#*:} LABEL=$${stage%%:*} MODE=$$mode OUTPUT=$(ECO1)/timing_$${stage%%:*}_$$mode.txt \
+	      BUILD_DIR=$(ECO1)/timing/$${stage%%:*}_$$mode SDC=constraints/dpb_$$mode.sdc \
+	      $(call run_report,flow/eco1_timing.tcl,$(ECO1)/timing_$${stage%%:*}_$$mode.log) & \
+	  done; wait; \
+	done
+	python3 scripts/eco_compare.py --before $(BUILD)/final.def --after $(ECO1)/final.def \
+	  --edits $(ECO1)/7_eco1_edits.txt $(addprefix --timing ,$(foreach mode,$(ECO1_MODES),$(ECO1)/timing_before_$(mode).txt $(ECO1)/timing_after_$(mode).txt)) \
+	  > $@.new && mv $@.new $@
+	cat $@
+
+# Equivalence of the ECO's netlist with the patched RTL, scan held off. It
+# takes the ECO's folder as its build folder, so it builds nothing itself:
+# run make eco1 first.
+eco1-equiv: BUILD = $(ECO1)
+eco1-equiv: RTL_FILES = $(ECO1_RTL_FILES)
+eco1-equiv: EQUIV_NETLIST = $(ECO1)/final.v
+eco1-equiv:
+	test -f $(ECO1)/final.v && test -d $(ECO1)/stages || { echo "eco1-equiv: run make eco1 first"; exit 1; }
+	$(run_equiv)
+
 # Checks of the placed design
 check: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_floorplan.def \
@@ -130,49 +213,86 @@ equiv: $(EQUIV_NETLIST)
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, and
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
-signoff: $(BUILD)/final.gds $(BUILD)/final.def
+# The project's checks of a routed design: configuration, build folder,
+# extra arguments of the sign-off command, and the RTL folder of the
+# four-state check
+define run_signoff
 	status=0; \
-	signoff run signoff/dpb.toml -D build=$(BUILD) -j 4 $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(1) -D build=$(2) -j 4 $(3) $(SIGNOFF_ARGS) || status=1; \
 	for corner in SS FF; do \
-	  $(call clock_report,$$corner) > $(BUILD)/clock_report_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL)|^clock_report: (SS|FF) ' $(BUILD)/clock_report_$$corner.log || status=1; \
+	  $(call clock_report,$$corner,$(2)) > $(2)/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)|^clock_report: (SS|FF) ' $(2)/clock_report_$$corner.log || status=1; \
 	done; \
-	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --floorplan-def $(BUILD)/2_floorplan.def --flow flow || status=1; \
-	python3 scripts/check_scan_chains.py --chains $(BUILD)/scan_chains.txt --def $(BUILD)/final.def || status=1; \
-	python3 scripts/check_slvt.py $(BUILD)/final.def || status=1; \
-	scripts/scan_sim.sh --netlist $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt --build $(BUILD)/scan_sim || status=1; \
-	scripts/occ_sim.sh --build $(BUILD)/occ_sim || status=1; \
-	tools/occ_netlist_sim.sh --netlist $(BUILD)/final.v --build $(BUILD)/occ_netlist_sim || status=1; \
+	$(call scan_en_report,$(2)) > $(2)/scan_en_report.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)|^scan_en_report: (PASS|FAIL)' $(2)/scan_en_report.log || status=1; \
+	python3 scripts/check_floorplan.py --def $(2)/final.def --floorplan-def $(2)/2_floorplan.def --flow flow || status=1; \
+	python3 scripts/check_scan_chains.py --chains $(2)/scan_chains.txt --def $(2)/final.def || status=1; \
+	python3 scripts/check_slvt.py $(2)/final.def || status=1; \
+	scripts/scan_sim.sh --netlist $(2)/final.v --chains $(2)/scan_chains.txt --build $(2)/scan_sim || status=1; \
+	scripts/occ_sim.sh --build $(2)/occ_sim || status=1; \
+	tools/occ_netlist_sim.sh --netlist $(2)/final.v --build $(2)/occ_netlist_sim || status=1; \
 	for corner in SS FF; do \
-	  tools/occ_sdf_sim.sh --netlist $(BUILD)/final.v --def $(BUILD)/final.def --spef $(BUILD)/final.spef \
-	    --corner $$corner --build $(BUILD)/occ_sdf_sim_$$corner || status=1; \
+	  tools/occ_sdf_sim.sh --netlist $(2)/final.v --def $(2)/final.def --spef $(2)/final.spef \
+	    --corner $$corner --build $(2)/occ_sdf_sim_$$corner || status=1; \
 	done; \
-	tools/xcheck.sh --build $(BUILD)/xcheck || status=1; \
+	tools/xcheck.sh --build $(2)/xcheck $(4) || status=1; \
 	exit $$status
+endef
+
+signoff: $(BUILD)/final.gds $(BUILD)/final.def
+	$(call run_signoff,signoff/dpb.toml,$(BUILD),,)
+
+# Release 1.1 from its ECO, with the four-state check on the patched RTL
+signoff-eco1: $(ECO1)/final.gds $(ECO1)/synth.v $(ECO1)/7_eco1_report.txt
+	$(call run_signoff,signoff/dpb_eco1.toml,$(ECO1),-D release=$(BUILD),--rtl $(ECO1_SRC)/rtl)
+
+# Insertion delay and skew alone
+clocks: $(BUILD)/final.def
+	for corner in SS FF; do $(call clock_report,$$corner) || exit 1; done
+
+# Scan enable arrival at the pclk and mclk scan flops of the routed design
+scan-en: $(BUILD)/final.def
+	$(scan_en_report)
+
+scan-en-eco1: $(ECO1)/final.def
+	$(call scan_en_report,$(ECO1))
 
 # Views for the level above: GDS, netlist, parasitics, abstract, constraints
 # and timing models. Each model is written in a session of its own, since a
 # second corner would leak into it. The kit's extraction rules have one
 # corner, so one SPEF serves SS and FF.
-HANDOFF = $(BUILD)/handoff
 HANDOFF_MODES = func shift capture
-handoff: $(BUILD)/final.gds $(BUILD)/final.def
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lib $(HANDOFF)/sdc
-	cp $(BUILD)/final.gds $(HANDOFF)/dpb.gds
-	cp $(BUILD)/final.v $(HANDOFF)/dpb.v
-	cp $(BUILD)/final.spef $(HANDOFF)/dpb.spef
-	cp $(BUILD)/scan_chains.txt $(HANDOFF)/dpb_scan_chains.txt
+define run_handoff
+	rm -rf $(1)/handoff && mkdir -p $(1)/handoff/lib $(1)/handoff/sdc
+	cp $(1)/final.gds $(1)/handoff/dpb.gds
+	cp $(1)/final.v $(1)/handoff/dpb.v
+	cp $(1)/final.spef $(1)/handoff/dpb.spef
+	cp $(1)/scan_chains.txt $(1)/handoff/dpb_scan_chains.txt
 	for mode in $(HANDOFF_MODES); do \
-	  python3 scripts/flatten_sdc.py constraints/dpb_$$mode.sdc $(HANDOFF)/sdc/dpb_$$mode.sdc || exit 1; \
+	  python3 scripts/flatten_sdc.py constraints/dpb_$$mode.sdc $(1)/handoff/sdc/dpb_$$mode.sdc || exit 1; \
 	done
-	BUILD_DIR=$(BUILD) SDC=$(SDC_LAYOUT) $(call run_report,flow/abstract.tcl,$(HANDOFF)/abstract.log)
-	python3 scripts/check_abstract.py --lef $(HANDOFF)/dpb.lef --def $(BUILD)/final.def
+	BUILD_DIR=$(1) SDC=$(SDC_LAYOUT) $(call run_report,flow/abstract.tcl,$(1)/handoff/abstract.log)
+	python3 scripts/check_abstract.py --lef $(1)/handoff/dpb.lef --def $(1)/final.def
 	for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
-	  BUILD_DIR=$(BUILD) SDC=$(HANDOFF)/sdc/dpb_$$mode.sdc MODE=$$mode CORNER=$$corner \
-	    $(call run_report,flow/timing_model.tcl,$(HANDOFF)/lib/dpb_$${mode}_$$corner.log) || exit 1; \
+	  BUILD_DIR=$(1) SDC=$(1)/handoff/sdc/dpb_$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    $(call run_report,flow/timing_model.tcl,$(1)/handoff/lib/dpb_$${mode}_$$corner.log) || exit 1; \
 	done; done
-	python3 scripts/check_timing_model.py --handoff $(HANDOFF) --modes '$(HANDOFF_MODES)'
-	ls -l $(HANDOFF) $(HANDOFF)/lib $(HANDOFF)/sdc
+	python3 scripts/check_timing_model.py --handoff $(1)/handoff --modes '$(HANDOFF_MODES)'
+	ls -l $(1)/handoff $(1)/handoff/lib $(1)/handoff/sdc
+endef
+
+handoff: $(BUILD)/final.gds $(BUILD)/final.def
+	$(call run_handoff,$(BUILD))
+
+# Views of release 1.1. Its abstract must equal that of release 1.0, since
+# the ECO moved no pin and no cell.
+handoff-eco1: $(ECO1)/final.gds $(ECO1)/final.def $(BUILD)/final.def
+	$(call run_handoff,$(ECO1))
+	mkdir -p $(BUILD)/handoff $(ECO1)/release10
+	BUILD_DIR=$(BUILD) SDC=$(SDC_LAYOUT) $(call run_report,flow/abstract.tcl,$(ECO1)/release10/abstract.log)
+	cp $(BUILD)/handoff/dpb.lef $(ECO1)/release10/dpb.lef
+	diff $(ECO1)/release10/dpb.lef $(ECO1)/handoff/dpb.lef
+	echo "handoff: the abstract of release 1.1 equals that of release 1.0"
 
 clean:
 	rm -rf $(BUILD)
