@@ -132,6 +132,17 @@ stage did not produce the figure.
      - 0 (router)
      - 19,012
      - 125,244
+   * - E1
+     - 78ea456 with ``eco/rtl.patch`` (bank map of release 1.1)
+     - metal-only ECO on R7: 14 gate inputs rewired, 13 nets routed again,
+       extracted
+     - SS +27.3 / +133.1 / +501.8; FF +241.9 / +335.3 / +658.4
+     - 0
+     - FF +16.3 (pclk), +18.1 (mclk)
+     - 0
+     - 0 (router)
+     - 19,012
+     - 125,244
 
 Records:
 
@@ -148,3 +159,9 @@ Records:
 - ``handoff_views.rst``: the hand-off views and the comparison of the
   timing models with flat timing.
 - ``ci_time.rst``: where CI spent its time, and the steps side by side.
+- ``scan_en_timing.rst``: the arrival of ``scan_en`` at the scan flops of
+  the PLL domains, its bounds, and the report on R7 and E1.
+- ``grouping_case.rst``: the bench case that the burst scheduler's grouping
+  must pass, and the scheduler survivors of the mutants check.
+- ``eco1_bank_map.rst``: run E1, the bank map ECO of release 1.1, its bench
+  and its bank-group figures, and its sign-off runs.

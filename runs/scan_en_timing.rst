@@ -1,5 +1,5 @@
-Scan enable arrival on R7
-=========================
+Scan enable arrival on R7 and E1
+================================
 
 Every sign-off mode holds ``scan_en`` constant, so on R7 nothing in the
 sign-off timed the arrival of ``scan_en`` at the SE pins of the ``pclk``
@@ -61,6 +61,11 @@ with INVx1 and BUFx3 stages and slews up to 203 ps. The layout constraints
 time ``scan_en`` only against ``scan_clk``, and these falling-edge registers
 take it a whole period after its falling edge, so the repairs saw 5,327.1 ps
 of slack there and nothing kept the branch short.
+
+``make scan-en`` on the R7 that ``make gds`` rebuilt, and ``make
+scan-en-eco1`` on layout E1 of release 1.1, gave the same figures, line for
+line. E1 changes no cell and no wire of the ``scan_en`` tree. Both run in
+``make signoff`` and ``make signoff-eco1``.
 
 Failing case
 ------------

@@ -1,9 +1,12 @@
 name,figure,value
+dpb,bench_fill_group_stay_percent,33
+dpb,bench_grouped_row_open_percent,13
 dpb,bench_hit_cycles,8
 dpb,bench_mb_cycles,229
 dpb,bench_queue_cycles,131
 dpb,bench_queue_max_cycles,246
 dpb,bench_read_row_open_percent,97
+dpb,bench_write_group_stay_percent,1
 dpb,bench_write_row_open_percent,28
 dpb,cell_area_um2,19012.3
 dpb,core_area_um2,71396.4
