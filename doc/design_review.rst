@@ -324,3 +324,63 @@ which are recorded under runs/.
      - As IM-7 (78ea456).
      - ``reset_mclk``
      - pass
+   * - IM-10
+     - After release 1.0: every sign-off mode holds ``scan_en`` constant,
+       so its path to the SE pins of the ``pclk`` and ``mclk`` scan flops is
+       timed nowhere, and a slow branch would let a flop capture its scan
+       input at the launch pulse.
+     - medium
+     - Both windows are derived in "Malachite-DPB specification", section
+       "Scan enable timing", and ``scripts/scan_en_report.tcl`` measures
+       the latest arrival at every SE pin at SS in ``make signoff``, since
+       no mode's constraints can carry the bound.
+     - ``make scan-en`` on R7, ``make scan-en-eco1`` on E1; a copy of R7
+       with one weak inverter fails by 173.3 ps
+     - pass, ``pclk`` fall 212.9 ps of margin on R7 and E1
+   * - IM-11
+     - After release 1.0: in the workload the write-back FIFO already groups
+       the tiles, so a scheduler that issues in arrival order also meets
+       the row-open bound of 37.5% (28% measured for both).
+     - medium
+     - A case in the hazards run alternates the write-back between two rows
+       of one bank, with a bound of 18.75% derived from the window
+       (``tests/cases/grouped_rows.txt``).
+     - ``hazards``; a scheduler changed to issue in arrival order opens 25%
+       and fails
+     - pass, 13% on the RTL of 1.0 and 1.1
+   * - IM-12
+     - Release 1.1 bench on the 1.1 RTL: with the columns of the 1.0 case,
+       the 1.1 map puts the luma and chroma line blocks of a column in one
+       bank and no other column of the window there, so every line block of
+       the case opens a row (64 of 256) whatever the scheduler does.
+     - low
+     - The patch of release 1.1 gives the case columns that its map puts in
+       bank 0, and the bench reads its cases from the folder that ``+cases``
+       names.
+     - ``hazards`` of the patched copy
+     - pass, 13%
+   * - IM-13
+     - Release 1.1 workload: the 1.1 map puts every line block of a column
+       in one bank group, and most changes of line block in the workload
+       lie in one column (luma to chroma of a macroblock, line rows of one
+       column among the fills). The share of changes that stay in one bank
+       group rises from 1% to 76% for the tile writes and from 33% to 62%
+       for the fills.
+     - medium
+     - None in release 1.1, whose map is the one asked for. Horizontal
+       neighbours change group as intended (31 of 31 stayed in 1.0 and none
+       in 1.1). Listed as open in the README.
+     - ``workload``, ``write_group_stay_percent`` and
+       ``fill_group_stay_percent``
+     - open
+   * - IM-14
+     - The bench's address check decodes a burst with its own copy of the
+       map. The bank XOR only moves a line block within a group of 64
+       columns, so an address of the other release's map mostly decodes to
+       a valid line block of another column.
+     - low
+     - None: the model's match of tile writes and the data checks catch a
+       wrong map. The patched bench fails every run on the 1.0 RTL, ten of
+       them first on the address check.
+     - patched bench on the 1.0 RTL
+     - open, weakness listed
