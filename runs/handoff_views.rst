@@ -413,3 +413,26 @@ checks passed, in 31 minutes 21 seconds::
 
   check_abstract: the abstract matches the routed layout
   check_timing_model: every group within 3.0 ps or 0.1% of its slack
+
+Release 1.1 on E1
+-----------------
+
+``make handoff-eco1`` built the views of release 1.1 from layout E1 in
+``build/eco1/handoff`` in 24 minutes, with the same scripts and checks as
+release 1.0. ``scripts/check_abstract.py`` found the abstract equal to the
+routed DEF of E1, and the target then wrote the abstract of R7 again and
+compared the two files: they are equal byte for byte, so every pin, its
+shape and its order are those of release 1.0. The ECO moved no cell and no
+pin, and its 13 rerouted nets lie inside the outline that the abstract
+obstructs anyway.
+
+The six timing models were checked against flat timing of the E1 netlist
+with its SPEF. Every group lies within 3.0 ps or 0.1% of its slack: 62 of
+the 64 timed groups within 1.75 ps, and the largest group difference is
+again the APB input setup in ``shift`` and ``capture`` at SS (6,068.05 ps
+flat, 6,071.94 ps in the model). Port by port the largest difference is
+-19.56 ps at ``axi_rdata[187]`` (input hold, SS), as on R7::
+
+  check_timing_model: func slow axi input hold: 271 ports, largest difference -19.56 ps at axi_rdata[187], 258 past 3.0 ps
+  check_timing_model: every group within 3.0 ps or 0.1% of its slack
+  handoff: the abstract of release 1.1 equals that of release 1.0
