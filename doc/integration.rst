@@ -514,6 +514,25 @@ The constraints of each mode define the four clocks on their pins, hold
 and bound every crossing. Use them when you time the chip with the block's
 netlist and SPEF in place of its model.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the DRAM bank bits of each line block's address
+("Malachite-DPB interface", section on the picture layout). Its layout E1 is
+R7 with 14 gate inputs rewired and 13 nets routed again, so the outline,
+pins, keep-out, supply pins, clock insertion and skew and every figure on
+this page hold for it unchanged. ``make handoff-eco1`` builds its views into
+``build/eco1/handoff``. Its abstract equals that of release 1.0 byte for
+byte, and its timing models were checked against flat timing of the E1
+netlist as for 1.0 ("Hand-off views from R6 and R7" under runs/). Replace the
+netlist, SPEF, GDS and models of 1.0 with those of 1.1. The floorplan and the
+abstract need no change.
+
+Release 1.1 expects the LPDDR5 controller in bank-group mode, with the bank
+group taken from address bits 13:12 and the bank inside the group from bits
+11:10. Slot bases and pitches are programmed as in 1.0, since the map still
+takes them in 16 KB units.
+
 What the views do not cover
 ---------------------------
 
