@@ -21,3 +21,25 @@ dpb,setup_slack_ns,0.040114
 dpb,synth_cells,104581
 dpb,timed_endpoints,157306
 dpb,wire_length_um,1.07774e+06
+dpb_eco1,bench_fill_group_stay_percent,62
+dpb_eco1,bench_grouped_row_open_percent,13
+dpb_eco1,bench_hit_cycles,8
+dpb_eco1,bench_mb_cycles,229
+dpb_eco1,bench_queue_cycles,131
+dpb_eco1,bench_queue_max_cycles,246
+dpb_eco1,bench_read_row_open_percent,98
+dpb_eco1,bench_write_group_stay_percent,76
+dpb_eco1,bench_write_row_open_percent,25
+dpb_eco1,cell_area_um2,19012.3
+dpb_eco1,core_area_um2,71396.4
+dpb_eco1,die_area_um2,72587.8
+dpb_eco1,excepted_endpoints,18386
+dpb_eco1,exceptions,29
+dpb_eco1,hold_slack_ns,0.012423
+dpb_eco1,max_delays_ns,1.8
+dpb_eco1,period_ns,1
+dpb_eco1,power_mw,118.795
+dpb_eco1,setup_slack_ns,0.040114
+dpb_eco1,synth_cells,104627
+dpb_eco1,timed_endpoints,157306
+dpb_eco1,wire_length_um,1.07778e+06
