@@ -1,14 +1,145 @@
-Malachite-DPB release 1.0
-=========================
+Malachite-DPB release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 is the block at commit bf47044, layout E1. It is an ECO of
+release 1.0 that changes only the XOR of the DRAM bank bits in the tiled
+address map, so that the LPDDR5 bank group follows the line column. E1 is
+layout R7 with 14 inputs of the map's eight XOR gates rewired and 13 nets
+routed again: no cell was added, removed, resized or moved, and the fill
+stayed. The sources of release 1.0 are unchanged on main. ``make gds``
+rebuilds R7 and ``make eco1`` builds E1 from it, with the RTL, model, bench
+and case changes applied as patches to a copy.
+
+.. list-table:: Bank bits of line block (``lr``, ``lc``)
+   :header-rows: 1
+
+   * - Release
+     - XOR on bits 13:10
+     - Bank group, bits 13:12
+     - Bank in the group, bits 11:10
+   * - 1.0
+     - ``{lr[1:0], lc[1:0]}``
+     - ``lc[5:4] ^ lr[1:0]``
+     - ``lc[3:2] ^ lc[1:0]``
+   * - 1.1
+     - ``{lc[1:0], lr[1:0]}``
+     - ``lc[5:4] ^ lc[1:0]``
+     - ``lc[3:2] ^ lr[1:0]``
+
+In 1.1 horizontally adjacent line blocks lie in different bank groups except
+at the step from a column ``lc`` = 31 (mod 32), and vertically adjacent ones
+in different banks of one group. Write-back and fills use the one map, and
+it stays one to one.
+
+Sign-off
+~~~~~~~~
+
+``make signoff-eco1 SIGNOFF_ARGS=--record`` in a clean checkout of 0e68149,
+which rebuilt R7 byte for byte and then E1, gave SIGNOFF PASS with 29 checks
+passed and none failing, and every project script in it passed. Its figures
+are the ``dpb_eco1`` rows of ``runs/signoff.csv``.
+
+The release run of ``signoff/dpb_eco1.toml`` had not finished at this commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (E1)
+     - Release 1.0 (R7)
+   * - Worst setup, every mode and corner
+     - +40.1 ps
+     - +40.1 ps
+   * - Worst hold, every mode and corner
+     - +12.4 ps
+     - +12.4 ps
+   * - Static IR drop
+     - 2.13% (VSS), 2.01% (VDD)
+     - 2.13% (VSS), 2.01% (VDD)
+   * - Frozen against R7, ECO size
+     - 6 of 6; 0 cells changed, 13 nets rerouted
+     - (not an ECO)
+   * - Mutants caught, all and control
+     - 96.7%, 85.0%
+     - 96.7%, 85.0%
+   * - Coverage, lines and branches
+     - 99.7%, 99.7%
+     - 99.7%, 99.7%
+   * - Bench, ``mb_cycles`` and ``hit_cycles``
+     - 229, 8
+     - 229, 8
+   * - Row opens, workload and grouping case
+     - 25%, 13%
+     - 28%, 13%
+
+Also in this release
+~~~~~~~~~~~~~~~~~~~~
+
+- The arrival of ``scan_en`` at the SE pins of the ``pclk`` and ``mclk``
+  scan flops is bounded in "Malachite-DPB specification", section "Scan
+  enable timing", and measured by ``scripts/scan_en_report.tcl`` in ``make
+  signoff`` and ``make signoff-eco1``. R7 and E1 both pass, with 212.9 ps of
+  margin at the binding window (``pclk``, fall to launch).
+- The hazards run ends with a case whose write-back order alternates between
+  two rows of one bank, with a row-open bound of 18.75% that the scheduler
+  meets at 13% and a scheduler issuing in arrival order fails at 25%.
+- The bench checks the address of every burst against its own copy of the
+  map, and the workload run prints the share of line-block changes that stay
+  in one bank group, for tile writes and fills.
+
+Bank groups in the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 31 changes between horizontally adjacent line blocks among the
+workload's fills all stayed in one bank group in 1.0, and none does in 1.1.
+Both workload figures rise, though: 76% of the write-back's changes of line
+block stay in one group in 1.1 against 1% in 1.0, and 62% of the fills'
+against 33%. Most changes in the workload lie in one column (the luma and
+chroma line blocks of one macroblock, and line rows of one column among the
+fills), and 1.1 puts a whole column in one bank group. Whether that costs
+bandwidth depends on the controller's ``tCCD_L``, which the bench does not
+model. "Release 1.1: bank map ECO on layout R7" under runs/ has the counts.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make handoff-eco1`` builds the same views as 1.0 from E1, in
+``build/eco1/handoff``. Its abstract equals that of 1.0 byte for byte, and
+its timing models agree with flat timing of the E1 netlist within 3 ps or
+0.1% of the slack in every port group ("Hand-off views from R6 and R7" under
+runs/).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The share of line-block changes that stay in one bank group rises in the
+  workload, as above. The bench does not model ``tCCD_L``.
+- The bench's address check alone would not catch a map that moves line
+  blocks within a group of 64 columns; the model's match of tile writes and
+  the data checks do.
+- The grouping case needs a fast write channel, checks writes only and
+  cannot tell a broken direction rule from a working one.
+- The scan enable report runs at SS only and bounds no earliest arrival.
+- The limitations of release 1.0 below hold for 1.1 as well, except that the
+  path from ``scan_en`` to the scan enable pins is now bounded.
+- Nothing is listed as pending in sign-off.
+
+Release 1.0
+-----------
 
 Release 1.0 is the block at commit 42034d0, with the RTL frozen at 78ea456
-and layout R7. Later commits change only documents and run records.
+and layout R7. Later commits leave its RTL, constraints and layout scripts
+as they are. They add release 1.1, the bench's new checks and case, and the
+scan enable report, and ``make gds`` still rebuilds R7 from main.
 ``make gds`` rebuilds layout R7 from a clean checkout: the clean checkout of
 caff26e, whose flow and sources equal those of 42034d0, gave a routed DEF
 and netlist equal byte for byte to those of R7.
 
 Sign-off
---------
+~~~~~~~~
 
 The release run, ``signoff run signoff/dpb.toml --release`` in a clean
 checkout of 42034d0 on layout R7, gave SIGNOFF PASS with 29 checks passed
@@ -36,7 +167,7 @@ the same layout, with the project's own scripts, also passed.
      - 229, 8
 
 Delivered views
----------------
+~~~~~~~~~~~~~~~
 
 ``make handoff`` builds, from the routed design, the GDS with the kit's
 cells merged, the netlist, one SPEF (the kit has one extraction corner), the
@@ -48,7 +179,7 @@ team's guide is "Malachite-DPB integration", and the test team's note is
 "Malachite-DPB OCC programming".
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - Cells: 125,244 placed (103,781 logic cells at synthesis without buffers
   and ties), more than twice the first estimate of 48,000. The estimate was
@@ -70,6 +201,7 @@ Known limitations
   keep-out on every layer, so the chip's floorplan must let the PLLs lie
   inside the block's outline.
 - The path from ``scan_en`` to the scan enable pins of the PLL domains is
-  timed in no mode.
+  timed in no mode. The scan enable report added later bounds it, and R7
+  passes with 212.9 ps of margin.
 - The clock trunks' rule of double width is not applied by the router.
 - Nothing is listed as pending in sign-off.

@@ -52,6 +52,12 @@ cell count.
 Run E1
 ------
 
+.. image:: ../doc/images/dpb_eco1.png
+   :alt: The eight rewired gates in wb_pack and miss_ctrl, the registers that drive the rewired nets, and the 13 nets as routed in E1 and in R7
+
+``scripts/eco_picture.py`` draws the picture from the routed DEFs of R7 and
+E1.
+
 ``make eco1`` on R7 (the stage takes about 30 s, of which 3 s detailed
 routing):
 
@@ -230,3 +236,32 @@ group, so all of these stay in one group, where 1.0 kept none of the
 write-back ones. The workload's write-back has no horizontal-neighbour
 change at all, since each macroblock writes its chroma line block between
 two columns' luma ones.
+
+Sign-off of release 1.1
+-----------------------
+
+``make signoff-eco1 SIGNOFF_ARGS=--record`` ran in a clean checkout of
+0e68149 with an empty build folder. It rebuilt R7 (DEF and netlist equal to
+the release's, MD5 as above), ran the ECO, synthesized the patched RTL and
+wrote the ECO report, then ran the sign-off command and the project's
+scripts. The sign-off took 2 hours 19 minutes on four jobs, and the whole
+make 2 hours 43 minutes::
+
+  PASS  frozen       6 of 6 items passed, 514 s
+  PASS  equiv        6 of 6 items passed, 817 s
+  PASS  slack        57 of 57 items passed, 2740 s
+  PASS  mutants      2 of 2 items passed, 7088 s
+  PASS  goals        8 of 8 items passed, 0 s
+  SIGNOFF PASS dpb_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every project script in the same run passed: the clock report at SS and
+FF (``pclk`` 296.3 to 351.5 ps and 55.3 ps of skew at SS), the scan enable
+report (212.9 ps of margin), the floorplan check (77 of 77), the scan chain
+check (220 of 220), the SLVT check (3.66%), the scan shift simulation of
+all 24 chains, the OCC simulations on the RTL, on E1's netlist and with SDF
+delays at SS and FF, and the four-state reset check on the patched RTL. The
+figures went into ``runs/signoff.csv`` as its ``dpb_eco1`` rows (bf47044).
+The timing, IR, DRC, coverage and mutant figures equal those of R7's run;
+the synthesized cell count of the patched RTL is 104,627 against 104,581,
+and the bench figures are those of the table above. The same four mutants
+survive as on R7.

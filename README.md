@@ -9,17 +9,36 @@ DCI 4K at 120 frames/s in 4:2:0 or 4:2:2 at 8 or 10 bits. It is one flat
 hard block in ASAP7 with a 1.0 GHz pixel clock and an 800 MHz memory clock,
 ten SRAM macros and 125,000 cells after routing.
 
-The block is **signed off**: one `make signoff` from a clean checkout of
-commit caff26e (layout R7, RTL frozen at 78ea456) gave SIGNOFF PASS with 28
-checks passed and none failing, in 2 hours 3 minutes on four jobs, and every
-project script in it passed. The pending list is empty. The figures of that
-run are recorded in [runs/signoff.csv](runs/signoff.csv), and the run is
-described in [runs/third_routed_pass.rst](runs/third_routed_pass.rst).
-Release 1.0 is commit 42034d0: the release run (`signoff run
-signoff/dpb.toml --release`) on layout R7 in a clean checkout of that commit
-gave SIGNOFF PASS with 29 checks passed, the record check among them (21 of
-21 figures within 2% of the recorded run). See
-[doc/release_notes.rst](doc/release_notes.rst).
+## Releases
+
+| Release | Commit | Layout | Verdict |
+|---|---|---|---|
+| 1.0 | 42034d0 (RTL 78ea456) | R7 | signed off: SIGNOFF PASS in the release run, 29 checks passed |
+| 1.1 | bf47044 (ECO of 1.0) | E1, a metal-only ECO on R7 | SIGNOFF PASS in the full sign-off run with its record (29 checks); the release run is under way at this commit |
+
+Release 1.1 changes one thing that you see at the ports: the XOR of the
+DRAM bank bits 13:10 of each line block's address, from `{lr[1:0],
+lc[1:0]}` to `{lc[1:0], lr[1:0]}`, so that the LPDDR5 bank group follows the
+line column ([doc/interface.rst](doc/interface.rst)). The RTL, constraints and
+scripts of 1.0 are unchanged on main, and `make gds` rebuilds R7: in the
+clean checkout of 0e68149 the rebuilt DEF and netlist were equal byte for byte
+to those of R7. `make eco1` patches a copy of the sources with
+`eco/rtl.patch` and `eco/bench.patch`, synthesizes the patched RTL as the
+equivalence reference, and rewires 14 inputs of the eight XOR gates of the
+map on R7's routed database, in `build/eco1`. No cell was added, removed,
+resized or moved, and 13 nets were routed again
+([runs/eco1_bank_map.rst](runs/eco1_bank_map.rst), with a picture of the
+rewired nets). Release notes: [doc/release_notes.rst](doc/release_notes.rst).
+
+`make signoff-eco1 SIGNOFF_ARGS=--record` in a clean checkout of 0e68149
+rebuilt R7 and E1 and gave SIGNOFF PASS with 29 checks passed and none
+failing (sign-off 2 hours 19 minutes on four jobs, the whole make 2 hours
+43 minutes), and every project script in it passed: the clock report at SS
+and FF, the scan enable report, the floorplan, scan chain and SLVT checks,
+the scan shift simulation, the OCC simulations on the RTL, on E1's netlist
+and with SDF delays at SS and FF, and the four-state reset check. Its
+figures are the `dpb_eco1` rows of [runs/signoff.csv](runs/signoff.csv),
+committed as bf47044.
 
 ![Floorplan of layout R7: the macro row of the two reference cache macros, the intra line macro and the four deblock line macros, the write-back FIFO register files and the 256x64 intra macro in the south band, cells coloured by the clock of the registers they feed, the pclk trunk with its four taps, the mclk trunk, the PLL keep-out and the pin edges](doc/images/dpb_floorplan.png)
 
@@ -28,40 +47,62 @@ DEF of R7. Each register is coloured by the clock that its clock pin traces
 back to, and every other cell by the clock of the nearest register or macro
 input that it feeds.
 
-## Targets and results
+## Targets and results of release 1.1
 
-Figures come from the full sign-off run on R7 (`make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of caff26e) unless the row names
-another run. Runs are listed in [runs/README.rst](runs/README.rst).
+Figures come from the full sign-off run of release 1.1 on E1 (`make
+signoff-eco1 SIGNOFF_ARGS=--record` in a clean checkout of 0e68149, which
+also rebuilt R7 and E1) unless the row names another run. The figures of
+release 1.0 on R7 are in [doc/release_notes.rst](doc/release_notes.rst).
+Runs are listed in [runs/README.rst](runs/README.rst).
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured on E1 | Source |
 |---|---|---|---|
 | Setup in `func`, `shift`, `capture` at SS, TT, FF | met | met in all 57 items; worst +40.1 ps (`func` and `capture`, SS, `rec_slot[1]` to `u_wb_pack.mb_luma_base[23]`) | sign-off slack check |
 | Hold in every mode and corner | met | worst +12.4 ps (`func` and `capture`, FF, `rec_data[82]` to `u_wb_pack.u_beat.out_data[52]`) | sign-off slack check |
 | Slew, load and port buffers | Liberty and SDC limits, a buffer at each port | met, 19 of 19 items, worst slew 0.238 of 0.32 ns | sign-off electrical check |
 | Clock trees | a built tree to every register, sharp edges, port registers near the mean | met, 27 of 27 items (24,635 clock pins in each mode) | sign-off clocks check |
-| Insertion delay, PLL pin to sinks | at most 420 ps | `pclk` 296.3 to 351.5 ps, `mclk` 257.8 to 291.2 ps at SS; 240.1 and 189.7 ps at most at FF | `scripts/clock_report.tcl` in `make signoff` |
-| Skew within `pclk` and `mclk` | at most 80 ps | `pclk` 55.3 ps, `mclk` 33.5 ps at SS; 44.4 and 16.9 ps at FF | `scripts/clock_report.tcl` in `make signoff` |
-| Outline | 1.6:1, 53% at the floorplan, die at most 72,600 um2 | die 340.74 x 213.03 um (72,588 um2), 1.599:1, 53.0% at the floorplan, 56.1% routed | sign-off goals, floorplan check |
+| Insertion delay, PLL pin to sinks | at most 420 ps | `pclk` 296.3 to 351.5 ps, `mclk` 257.8 to 291.2 ps at SS; 240.1 and 189.7 ps at most at FF | `scripts/clock_report.tcl` in `make signoff-eco1` |
+| Skew within `pclk` and `mclk` | at most 80 ps | `pclk` 55.3 ps, `mclk` 33.5 ps at SS; 44.4 and 16.9 ps at FF | `scripts/clock_report.tcl` in `make signoff-eco1` |
+| `scan_en` at the SE pins of the `pclk` and `mclk` scan flops | the windows of the plan's "Scan enable timing" | met; binding window `pclk` fall, 1,765.1 of 1,978 ps (212.9 ps margin) | `scripts/scan_en_report.tcl` in `make signoff-eco1` |
+| Outline | 1.6:1, 53% at the floorplan, die at most 72,600 um2 | die 340.74 x 213.03 um (72,588 um2), 56.1% routed; unchanged from R7 | sign-off goals, floorplan check |
 | Keep-out and pin edges | 40 x 40 um SE keep-out on all layers; north pixel, south AXI, west APB and test, PLL pins west of the keep-out | met, 77 of 77 | `scripts/check_floorplan.py` |
+| Frozen against R7 | ports, pins, pin order, outline, clock tree and base layers unchanged | 6 of 6 items | sign-off frozen check |
+| ECO size | no cell added, removed, resized or moved; only the rewired nets routed again | 0, 0, 0, 0 cells; 13 nets rerouted (at most 13) | sign-off goals |
 | Layers | M1 to M7 | no wire above M7, supply pins on M7 | sign-off routing check |
 | Static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 2.13% (14.9 mV) | sign-off IR check |
 | DRC | no marker beyond a stock block's rules | 0 | sign-off DRC check |
-| LVS, equivalence, RTL | pass | LVS 7 of 7, equivalence 6 of 6, RTL 7 of 7 (24,622 of 24,641 next states proved, the rest with 0 differences in 64 random runs) | sign-off checks |
+| LVS, equivalence, RTL | pass | LVS 7 of 7; equivalence 6 of 6 against the patched RTL synthesized again; RTL 7 of 7 (24,622 of 24,641 next states proved, the rest with 0 differences in 64 random runs) | sign-off checks |
 | SLVT share | at most 35% of cells | 3.66% (4,584 of 125,244 cells) | `scripts/check_slvt.py` |
-| Scan chains | at most 1,400 flops, one domain each | 24 chains, 1,089 flops the longest, one domain each, 220 of 220 | `scripts/check_scan_chains.py` |
+| Scan chains | at most 1,400 flops, one domain each | 24 chains, 1,090 flops the longest, one domain each, 220 of 220 | `scripts/check_scan_chains.py` |
 | Scan shift simulation | every chain flushes | all 24 chains | `scripts/scan_sim.sh` |
-| OCC simulation | two pulses per capture at the domain's period, none in shift, clean switching both ways | passes on the RTL, on the routed netlist without delays, and with SDF delays at SS and FF | `scripts/occ_sim.sh`, `tools/occ_netlist_sim.sh`, `tools/occ_sdf_sim.sh` |
-| Four-state reset check | no unknown control output after reset | passes | `tools/xcheck.sh` |
-| Cells | at most 144,000 at synthesis, buffers and ties aside | 103,781 (104,581 in all), 125,244 placed | sign-off size check |
+| OCC simulation | two pulses per capture at the domain's period, none in shift, clean switching both ways | passes on the RTL, on E1's netlist without delays, and with SDF delays at SS and FF | `scripts/occ_sim.sh`, `tools/occ_netlist_sim.sh`, `tools/occ_sdf_sim.sh` |
+| Four-state reset check | no unknown control output after reset | passes on the patched RTL | `tools/xcheck.sh` |
+| Cells | at most 144,000 at synthesis, buffers and ties aside | 104,027 (104,627 in all) for the patched RTL, 125,244 placed | sign-off size check |
 | Throughput, `mb_cycles` | at most 240 | 229 | bench workload run |
 | Hit latency, `hit_cycles` | at most 8 | 8 | every bench run |
 | Bench and gate-level runs | all pass | 12 of 12 runs; 24 of 24 on both netlists from four start states | sign-off bench and gatesim checks |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | sign-off coverage check |
 | Mutants | 85% of 30 drawn, 70% of 20 in control | 96.7% and 85.0%; 4 survivors listed under Open | sign-off mutants check |
-| Row opens per tile write | at most 37.5% in the workload | 28% | bench workload run |
+| Row opens per tile write, workload | at most 37.5% | 25% | bench workload run |
+| Row opens per tile write, grouping case | at most 18.75% | 13% (a scheduler issuing in arrival order: 25%, fails) | bench hazards run |
+| Bank-group changes, workload | recorded, no bound | 76% of the tile writes' changes of line block and 62% of the fills' stay in one bank group (1% and 33% in 1.0) | bench workload run |
 | Power, workload at TT | recorded | 118.8 mW | sign-off power check |
-| Protocol models | no error, no deadlock | both pass | `make model`, e05dc66 |
+
+## ECO of release 1.1
+
+| Item | Before (R7) | After (E1) |
+|---|---|---|
+| Cells added, removed, resized, moved | | 0, 0, 0, 0 |
+| Nets routed again | | 13 (14 gate inputs rewired in `miss_ctrl` and `wb_pack`) |
+| Worst setup, every mode at SS (flow extraction) | +27.3 ps | +27.3 ps |
+| Worst hold, every mode at FF (flow extraction) | +16.3 ps | +16.3 ps |
+| Setup through the rewired gates, `func` at SS | +521.4 ps | +507.3 ps |
+| Hold through the rewired gates, `func` at FF | +61.3 ps | +60.4 ps |
+
+`make eco1-report` writes the whole table per mode, corner and clock into
+`build/eco1/7_eco1_report.txt`, and the run record
+[runs/eco1_bank_map.rst](runs/eco1_bank_map.rst) explains how the netlist was
+read and why no cell was needed.
 
 ## Closed
 
@@ -74,7 +115,22 @@ another run. Runs are listed in [runs/README.rst](runs/README.rst).
 - Synthesis, the frozen outline, placement, scan stitching, the clock buffer
   at each PLL pin, the four-tap `pclk` trunk and the trees, routing, the
   post-route ECO stage in every mode and the GDS, rebuilt from the committed
-  files in about eight minutes (`make gds`).
+  files in about eight minutes (`make gds`), byte for byte equal to R7.
+- Release 1.1: the bank map ECO as a scripted metal-only stage on R7
+  (`make eco1`), its patches of the RTL, model, bench and case, the patched
+  RTL synthesized again and proved equal to E1's netlist (`make eco1-equiv`,
+  and the sign-off equivalence check), its own sign-off configuration with
+  the frozen table and targets, and its hand-off views, whose abstract
+  equals that of 1.0 byte for byte (`make handoff-eco1`).
+- The bench checks the address of every AXI burst against its own copy of
+  the map, and the patched bench fails every run on the 1.0 RTL.
+- The row-open bound now sees the burst scheduler: a grouping case in the
+  hazards run, which a scheduler issuing in arrival order fails.
+- The path from `scan_en` to the SE pins of the `pclk` and `mclk` scan
+  flops, bounded by windows derived in the plan and measured at SS in
+  `make signoff`, `make signoff-eco1` and `make scan-en` (seen to fail on a
+  copy of R7 with one weak inverter). No sign-off mode can carry it, since
+  each holds `scan_en` constant and the bound exceeds the limits' 1.0 ns.
 - The clock report at SS and FF in `make signoff` and `make clocks`, seen to
   fail on a bad tree.
 - The OCC simulation on the RTL, on the routed netlist without delays, and on
@@ -82,44 +138,65 @@ another run. Runs are listed in [runs/README.rst](runs/README.rst).
   included.
 - The raw DRC markers outside the judged windows, classified
   ([runs/drc_markers.rst](runs/drc_markers.rst)).
-- CI with its steps side by side and timed, and the early sign-off's audit of
+- CI with its steps side by side and timed, the early sign-off's audit of
   `shift` cut from 907 to 49 input groups
-  ([runs/ci_time.rst](runs/ci_time.rst)).
-- The hand-off views and their checks (`make handoff`).
+  ([runs/ci_time.rst](runs/ci_time.rst)), and the lock, design and bench of
+  release 1.1's patched copy beside the 1.0 steps.
+- The hand-off views and their checks (`make handoff`, `make handoff-eco1`).
 
 ## Open
 
-- Mutant survivors of the sign-off mutants check on R7 (4 of 50 drawn; the
-  four test-mode survivors of R6 are now caught by the `regs` run):
+- Release 1.1 raises the share of line-block changes that stay in one bank
+  group in the workload, from 1% to 76% for the tile writes and from 33% to
+  62% for the fills. The 1.1 map puts every line block of a column in one
+  bank group, and most changes in the workload lie in one column (the luma
+  and chroma line blocks of a macroblock, line rows of one column among the
+  fills). Horizontal neighbours change group as intended: the 31 such
+  changes among the fills all stayed in one group in 1.0 and none does in
+  1.1. The write-back has no horizontal-neighbour change at all, since each
+  macroblock writes its chroma line block between two columns' luma ones.
+  The bench does not model `tCCD_L`, so the cost in bandwidth is not
+  measured.
+- The bench's address check decodes a burst with its own copy of the map,
+  and the XOR only moves a line block within a group of 64 columns, so an
+  address of the other release's map mostly decodes to a valid block of
+  another column. A wrong map is caught by the model's match of tile writes
+  and the data checks; the address check alone catches it only where the
+  decoded column lies outside the picture.
+- `reset_mclk` run with `+seed=3`, outside the bench's runs, fails its wake
+  check on the RTL of both releases: a request's first beat comes 79 `pclk`
+  cycles after its last fill, against a limit of 40. The bench's own run
+  (seed 1) passes. The cause was not investigated.
+- The grouping case keeps the write channel fast (always ready, a 2-cycle
+  response): with the memory ready 30% of the time the RTL opens 60 of 256
+  rows and fails. It checks writes only, and cannot tell a broken direction
+  rule from a working one.
+- The scan enable report runs at SS only, bounds no earliest arrival, and
+  leaves out the enables of the OCCs' scan gates (about 476 ps against some
+  2.2 ns). The `pclk` fall window holds 212.9 ps of margin on a 24-stage
+  branch of the `scan_en` tree that no layout constraint keeps short.
+- Mutant survivors of the sign-off mutants check on E1 (4 of 50 drawn, the
+  same four as on R7):
   - the burst scheduler's `issued[1]` stuck at 0 in the age logic, which is
-    believed equivalent, since an issued entry's age is never read and
-    `issued` clears only at allocation, which also clears the age;
+    equivalent: an entry's age is read only through `starved`, which counts
+    only for entries that may issue, and allocation clears the age;
   - the scheduler's `stage_keep` stuck at 1, which only delays the drain
     after a `pclk` reset by a few `mclk` cycles, for which the specification
-    gives no bound;
+    gives no bound. The new grouping case catches neither;
   - the request table's clearing of a waiting bit on a completed fill, and
     the miss controller's `alloc_valid` inverted in the load of `row_base1`.
     Both were shown equivalent at every use by simulation with shadow
     copies; a formal proof of the first did not finish in 600 s.
-- The row-open bound of the burst scheduler (37.5% of tile writes, 28%
-  measured) holds, but it is hardly sensitive to the scheduler: in the
-  workload the FIFO order already groups the tiles, and two broken
-  schedulers also measured 28%.
 - The `pclk` and `mclk` trunks carry a rule of double width and spacing,
   but the router draws every trunk segment at the default width. The clock
   targets are met at that width.
-- The path from `scan_en` to the scan enable pins of the `pclk` and `mclk`
-  registers is timed in no mode, since every sign-off mode holds `scan_en`
-  constant and the layout SDC cuts `scan_clk` from the PLL clocks. The OCC
-  lets at least two PLL cycles pass after the synchronized fall of
-  `scan_en` before the launch pulse.
 - The static APB clock mux can cut an `apb_clk` phase short when `test_mode`
   changes (down to 190 ps in the SDF simulation), which the specification
   allows, since the APB domain is loaded after entry and reset after exit.
 - The timing models agree with flat timing per port group, but port by port
-  they differ by up to 19.6 ps (AXI input hold, pessimistic). They carry no
-  maximum-delay bound, and figures through the macros rest on typical-only
-  views and are estimates.
+  they differ by up to 19.6 ps (AXI input hold, pessimistic), on R7 and on
+  E1. They carry no maximum-delay bound, and figures through the macros rest
+  on typical-only views and are estimates.
 - The abstract obstructs M1 to M7 over the whole outline and the PLL
   keep-out on every layer. The kit's technology LEF has no overlap layer, so
   the chip's floorplan must let the PLLs lie inside the block's outline in
@@ -128,7 +205,7 @@ another run. Runs are listed in [runs/README.rst](runs/README.rst).
   windows and for every rule on M2 to M7, V3 to V6; the front-end, V0, M1,
   V1 and V2 rules were judged in the sign-off windows only. M4.S.2 and
   M4.W.5 markers come from the kit's macro abstracts.
-- The RTL check proves all but a few compare points, which rest on the
+- The RTL check proves all but 19 compare points, which rest on the
   check's random runs.
 - The four `pclk` taps are balanced at SS only.
 - The flow's own timing report counts one `scan_clk` hold miss of -4.7 ns,
@@ -140,8 +217,11 @@ another run. Runs are listed in [runs/README.rst](runs/README.rst).
 
 ## Hand-off views
 
-`make handoff` builds the views for chip integration from the routed design
-in `build/dpb/handoff/`. They are built only and not committed.
+`make handoff` builds the views of release 1.0 for chip integration from
+R7 in `build/dpb/handoff/`, and `make handoff-eco1` those of release 1.1
+from E1 in `build/eco1/handoff/`, with the same checks and a comparison of
+the two abstracts, which are equal byte for byte. They are built only and
+not committed.
 
 | View | File | Check |
 |---|---|---|
@@ -160,17 +240,20 @@ is [doc/integration.rst](doc/integration.rst). The test team's note is
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants beside synthesis and placement, then equivalence beside the early sign-off, and the floorplan and scan check, each step timed |
+| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants, and of the lock, design and bench of release 1.1's patched copy, beside synthesis and placement, then equivalence beside the early sign-off, and the floorplan and scan check, each step timed |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make gds` | the flow stages; each is redone only when the content of its inputs changes |
 | `make clocks` | insertion delay and skew of the routed design at SS and FF |
-| `make signoff` | the full sign-off run and the project's own checks (about two hours; run it alone). `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff` | the full sign-off run of 1.0 and the project's own checks (about two hours; run it alone). `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
 | `make handoff` | the hand-off views above and their checks |
+| `make scan-en`, `make scan-en-eco1` | the `scan_en` arrival at every SE pin of the routed design of 1.0 or 1.1 at SS |
+| `make eco1`, `make eco1-src`, `make eco1-synth`, `make eco1-report`, `make eco1-equiv` | release 1.1: the ECO on R7 in `build/eco1`, the patched copy of the sources, the synthesis of the patched RTL, the report of cells, nets and slack before and after, and the equivalence of E1's netlist with the patched RTL |
+| `make signoff-eco1`, `make handoff-eco1` | release 1.1: the full sign-off of E1 with the project's scripts, and its hand-off views with the comparison of its abstract with 1.0's |
 | `make equiv`, `make early`, `make check` | equivalence, early sign-off and the floorplan check of the placed design |
 | `make model` | the Murphi models of the protocol (outside CI) |
 
 Make `build/` a link to a folder of your own (for example under
 `/var/cache`) before the first run. `BUILD=DIR` builds and checks a layout in
-another folder.
+another folder, and `ECO1=DIR` puts release 1.1 elsewhere than `build/eco1`.
 
 The design is flat, so there is no flat-timing script: the sign-off slack
 check times the whole block.
