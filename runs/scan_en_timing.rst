@@ -42,9 +42,8 @@ Figures on R7
 -------------
 
 The report ran on a copy of R7's ``final.odb`` and ``final.spef`` (routed
-layout of 42034d0) in about 10 s::
-
-  DESIGN=final.odb SPEF=final.spef laypnr -exit scripts/scan_en_report.tcl
+layout of 42034d0) in about 10 s, through the command that ``make scan-en``
+runs (``tools/flow.mk``).
 
 It found 17,427 SE pins on ``pclk`` and 5,646 on ``mclk``, the flop counts
 of chains 0 to 15 and 16 to 21, and the insertion above its floors:
