@@ -265,3 +265,11 @@ The timing, IR, DRC, coverage and mutant figures equal those of R7's run;
 the synthesized cell count of the patched RTL is 104,627 against 104,581,
 and the bench figures are those of the table above. The same four mutants
 survive as on R7.
+
+The release run followed on bf47044, which adds only those rows: the same
+checkout was brought to it by a pull, which changed no stage input, and
+``signoff run signoff/dpb_eco1.toml --release`` ran on the build of the
+record run in 2 hours 17 minutes on four jobs::
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS dpb_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults

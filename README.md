@@ -14,7 +14,7 @@ ten SRAM macros and 125,000 cells after routing.
 | Release | Commit | Layout | Verdict |
 |---|---|---|---|
 | 1.0 | 42034d0 (RTL 78ea456) | R7 | signed off: SIGNOFF PASS in the release run, 29 checks passed |
-| 1.1 | bf47044 (ECO of 1.0) | E1, a metal-only ECO on R7 | SIGNOFF PASS in the full sign-off run with its record (29 checks); the release run is under way at this commit |
+| 1.1 | bf47044 (ECO of 1.0) | E1, a metal-only ECO on R7 | signed off: SIGNOFF PASS in the release run, 30 checks passed |
 
 Release 1.1 changes one thing that you see at the ports: the XOR of the
 DRAM bank bits 13:10 of each line block's address, from `{lr[1:0],
@@ -38,7 +38,10 @@ and FF, the scan enable report, the floorplan, scan chain and SLVT checks,
 the scan shift simulation, the OCC simulations on the RTL, on E1's netlist
 and with SDF delays at SS and FF, and the four-state reset check. Its
 figures are the `dpb_eco1` rows of [runs/signoff.csv](runs/signoff.csv),
-committed as bf47044.
+committed as bf47044. The release run, `signoff run signoff/dpb_eco1.toml
+--release` on E1 in that checkout brought to bf47044, gave SIGNOFF PASS with
+30 checks passed, the record among them (24 of 24 figures within 2% of the
+recorded run), and nothing pending, in 2 hours 17 minutes on four jobs.
 
 ![Floorplan of layout R7: the macro row of the two reference cache macros, the intra line macro and the four deblock line macros, the write-back FIFO register files and the 256x64 intra macro in the south band, cells coloured by the clock of the registers they feed, the pclk trunk with its four taps, the mclk trunk, the PLL keep-out and the pin edges](doc/images/dpb_floorplan.png)
 
