@@ -98,18 +98,26 @@ group:
      - ``{lc[1:0], lr[1:0]}``
      - ``lc[5:4] ^ lc[1:0]``
      - ``lc[3:2] ^ lr[1:0]``
+   * - 1.2
+     - ``{lc[0] ^ lr[0], P, 0, 0}``
+     - ``{lc[5] ^ lc[0] ^ lr[0], lc[4] ^ P}``
+     - ``lc[3:2]``
 
-Release 1.0 is the signed-off design. Release 1.1 is an ECO on it that changes
-only this XOR, and nothing else that you see at the ports or registers. In
-each release, write-back and cache fills use the one map, so the 4:2:0 chroma
-rows of two macroblock rows that share a line block at 8 bits go to the same
-line block. ``PITCH * 64`` must be at least ``WIDTH_MBS``.
+``P`` is the plane: 0 for luma and 1 for chroma. Release 1.0 is the first
+signed-off design. Releases 1.1 and 1.2 are ECOs that change this XOR, and
+1.2 also the version byte of ``ID``, which tells software the layout of the
+part. Release 1.1 reads the same ``ID`` as 1.0. In each release, write-back
+and cache fills use the one map, so the 4:2:0 chroma rows of two macroblock
+rows that share a line block at 8 bits go to the same line block.
+``PITCH * 64`` must be at least ``WIDTH_MBS``.
 
-The map stays one to one in both releases. The XOR changes only bits 13:10,
-and its value follows from bits that it leaves alone. ``lc[1:0]`` is held in
-bits 9:8, and bits 39:14 hold ``B + lr * PITCH + lc[7:6]``, where ``lc[7:6]``
-is less than ``PITCH``, so ``lr`` is their quotient by ``PITCH`` after ``B``
-is taken off.
+The map of each plane stays one to one in every release. The XOR changes
+only bits 13:10, and its value follows from bits that it leaves alone.
+``lc[1:0]`` is held in bits 9:8, and bits 39:14 hold ``B + lr * PITCH +
+lc[7:6]``, where ``lc[7:6]`` is less than ``PITCH``, so ``lr`` is their
+quotient by ``PITCH`` after ``B`` is taken off. ``P`` is fixed within a plane,
+and two planes whose 16 KB units do not overlap still do not overlap, since
+bits 39:14 are unchanged.
 
 Adjacent line blocks of one plane fall in these banks:
 
@@ -119,15 +127,18 @@ Adjacent line blocks of one plane fall in these banks:
    * - Step
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - ``lc`` to ``lc + 1``
      - Another bank of the same group, except from ``lc`` = 15 (mod 16),
        which changes the group, and from ``lc`` = 7 (mod 16), which stays in
        the same bank and DRAM row.
      - Another bank group, except from ``lc`` = 31 (mod 32), which changes
        the bank inside the group.
+     - Another bank group.
    * - ``lr`` to ``lr + 1``
      - Another bank group.
      - Another bank of the same group.
+     - Another bank group.
 
 In release 1.1 the bank group is ``lc[5:4] ^ lc[1:0]``. A step from ``lc`` to
 ``lc + 1`` always changes ``lc[1:0]``, so it keeps the group only if
@@ -140,6 +151,70 @@ one bank group in release 1.1 (7 of 255 at 4096 samples), and exactly
 ``floor((W - 1) / 16)`` that leave it in release 1.0. Because the group in
 1.1 depends on ``lc`` alone, all line blocks of one column, in both planes
 and every row, share one bank group.
+
+Release 1.2 follows the order in which the block itself writes and fetches
+line blocks. A macroblock is written as its luma line blocks from the top,
+then its chroma line blocks from the top, and the next macroblock follows at
+``lc + 1``. Its map meets these rules, each derived below:
+
+.. list-table:: Bank group in release 1.2
+   :header-rows: 1
+
+   * - Step between consecutive line blocks
+     - Bank group (bits 13:12)
+   * - ``lc`` to ``lc + 1``, one plane and row
+     - Changes always.
+   * - ``lr`` to ``lr + 1``, one plane and column
+     - Changes always.
+   * - A macroblock's luma line block to its chroma line block
+     - Changes, in every format.
+   * - A macroblock's last line block to the next macroblock's first, in
+       the write-back
+     - Changes, except from the one column in 32 listed below.
+
+Where the group stays, the bank inside it (bits 11:10, ``lc[3:2]``) differs.
+
+A step from ``lc`` to ``lc + 1`` always changes ``lc[0]``, changes ``lc[4]``
+exactly from ``lc`` = 15 (mod 16) and ``lc[5]`` exactly from ``lc`` = 31
+(mod 32). Bit 13 therefore changes on every horizontal step but those from
+31 (mod 32), and bit 12 changes on those. A vertical step leaves bits 13:10
+of the sum as they are and changes ``lr[0]``, so bit 13 changes. The luma
+and chroma line blocks of one macroblock have the same ``lc``, and only
+``P`` changes bit 12 between them, so bit 12 changes in every format, also
+at 8-bit 4:2:2, where the two have the same ``lr`` too.
+
+The step to the next macroblock changes ``lc``, ``P`` (chroma to luma) and
+``lr`` as the format gives. Bit 12 then stays exactly where ``lc[4]``
+changes, from ``lc`` = 15 (mod 16), and bit 13 stays where ``lc[0]``,
+``lc[5]`` and ``lr[0]`` change an even number of times. With ``m`` the
+macroblock row:
+
+.. list-table:: Steps to the next macroblock that keep the bank group
+   :header-rows: 1
+
+   * - Format
+     - Last line block, first line block of the next
+     - Group stays from
+   * - 4:2:0, 8 bits
+     - chroma ``(m/2, lc)``, luma ``(m, lc + 1)``
+     - ``lc`` = 15 (mod 32) if ``m`` = 1 or 2 (mod 4); ``lc`` = 31 (mod 32)
+       if ``m`` = 0 or 3 (mod 4)
+   * - 4:2:2, 8 bits
+     - chroma ``(m, lc)``, luma ``(m, lc + 1)``
+     - ``lc`` = 31 (mod 32)
+   * - 4:2:0, 10 bits
+     - chroma ``(m, lc)``, luma ``(2m, lc + 1)``
+     - ``lc`` = 15 (mod 32) if ``m`` is odd; ``lc`` = 31 (mod 32) if ``m``
+       is even
+   * - 4:2:2, 10 bits
+     - chroma ``(2m + 1, lc)``, luma ``(2m, lc + 1)``
+     - ``lc`` = 15 (mod 32)
+
+In every format exactly one step in 32 of a macroblock row keeps the group,
+and it comes from ``lc`` = 15 (mod 16), where ``lc[3:2]`` goes from 3 to 0,
+so the bank inside the group changes. The workload (4:2:2 at 10 bits,
+macroblock rows 0 and 1, 48 columns) has two such steps among its 383 line
+block changes of the write-back.
 
 Reference request and response (north, ``pclk``)
 ------------------------------------------------
@@ -583,8 +658,9 @@ below answers with ``pslverr`` high, and a write to it changes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x44504201
-     - Block identifier and version.
+     - 0x44504202
+     - Block identifier and version. The version byte (bits 7:0) is 0x02 in
+       release 1.2 and 0x01 in releases 1.0 and 1.1.
    * - 0x004
      - ``CTRL``
      - RW
