@@ -81,8 +81,11 @@ def read_design(design_file, root):
         words = shlex.split(line)
         if not all(word.startswith("+") for word in words):
             fail(f"run '{line}' holds a word that is no plusarg")
-        if any(word.startswith("+seed=") for word in words):
-            fail(f"run '{line}' sets its own seed")
+        # A run's own seed gives way to the regression's
+        own = [word for word in words if word.startswith("+seed=")]
+        if own:
+            say(f"run '{line}': its own {' '.join(own)} is replaced by seeds 1 to N")
+            words = [word for word in words if not word.startswith("+seed=")]
         test = [word.split("=", 1)[1] for word in words if word.startswith("+test=")]
         name = test[0] if test else (line or "default")
         if period is not None:
