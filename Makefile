@@ -23,7 +23,7 @@ LAYOUT_TOOLS = tools/flow.mk tools/layout_checks.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place netlist check early equiv cts route eco gds clocks scan-en scan-en-eco1 signoff signoff-eco1 handoff handoff-eco1 clean FORCE
+.PHONY: synth floorplan place netlist check early equiv cts route eco gds clocks scan-en scan-en-eco1 scan-en-eco2 signoff signoff-eco1 signoff-eco2 handoff handoff-eco1 handoff-eco2 clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -195,6 +195,96 @@ eco1-equiv:
 	test -f $(ECO1)/final.v && test -d $(ECO1)/stages || { echo "eco1-equiv: run make eco1 first"; exit 1; }
 	$(run_equiv)
 
+# Release 1.2: a functional ECO on the routed design of release 1.1, in its
+# own folder. Its patches go on top of those of 1.1.
+ECO2 ?= build/eco2
+ifeq ($(abspath $(BUILD)),$(abspath $(ECO2)))
+$(error BUILD names the ECO folder $(ECO2); its targets end in -eco2)
+endif
+ECO2_PATCHES = $(ECO1_PATCHES) eco/rtl2.patch eco/bench2.patch
+ECO2_SRC = $(ECO2)/src
+ECO2_RTL_FILES := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+ECO2_SOURCES = $(ECO2_PATCHES) scripts/eco_copy.py design.json $(sort $(shell find rtl model tb tests -type f))
+
+.PHONY: eco2 eco2-src eco2-synth eco2-equiv eco2-report
+
+eco2: $(ECO2)/final.gds $(ECO2)/synth.v $(ECO2)/7_eco2_report.txt
+eco2-src: $(ECO2_SRC)/design.json
+eco2-synth: $(ECO2)/synth.v
+
+$(ECO2)/src.key: FORCE
+	$(call stage_key,$(ECO2_SOURCES))
+
+$(ECO2_SRC)/design.json: $(ECO2)/src.key
+	python3 scripts/eco_copy.py --out $(ECO2_SRC) $(ECO2_PATCHES)
+
+$(ECO2)/synth.key: $(ECO2_SRC)/design.json FORCE
+	$(call stage_key,$(ECO2_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/flow.mk)
+
+$(ECO2)/synth.v: BUILD = $(ECO2)
+$(ECO2)/synth.v: $(ECO2)/synth.key
+	printf '%s\n' $(ECO2_RTL_FILES) > $(ECO2)/rtl.f
+	$(run_synth)
+
+# Take the plane into the miss controller's address stages, and give the
+# bank XOR and the ID register their 1.2 values, on the routed database of
+# release 1.1
+$(ECO2)/eco2.key: $(ECO1)/final.def FORCE
+	$(call stage_key,$(ECO1)/eco1.key $(CONSTRAINTS) $(LAYOUT_TOOLS) flow/setup.tcl flow/eco2.tcl)
+
+$(ECO2)/final.def: $(ECO2)/eco2.key
+	BUILD_DIR=$(ECO2) ECO_START=$(ECO1)/final.odb CHAINS_START=$(ECO1)/scan_chains.txt SDC=$(SDC_LAYOUT) \
+	  $(call run_layout,flow/eco2.tcl,$(ECO2)/7_eco2.log,$(ECO_CHECKS),$(TREE_MESSAGES))
+	cp $(ECO1)/2_floorplan.def $(ECO2)/
+	cat $(ECO2)/7_eco2_edits.txt
+
+$(ECO2)/gds.key: $(ECO2)/final.def FORCE
+	$(call stage_key,$(ECO2)/eco2.key flow/stream.py)
+
+$(ECO2)/final.gds: $(ECO2)/gds.key
+	BUILD_DIR=$(ECO2) python3 flow/stream.py > $(ECO2)/7_stream.log 2>&1 || { rm -f $@; tail -20 $(ECO2)/7_stream.log; exit 1; }
+	grep '^stream:' $(ECO2)/7_stream.log
+
+# Slack before and after the ECO in each sign-off mode, and through the
+# gates that it rewired
+eco2-report: $(ECO2)/7_eco2_report.txt
+$(ECO2)/report.key: $(ECO2)/final.def FORCE
+	$(call stage_key,$(ECO2)/eco2.key flow/eco1_timing.tcl scripts/eco_compare.py)
+
+$(ECO2)/7_eco2_report.txt: $(ECO2)/report.key
+	rm -f $(ECO2)/timing_*.txt
+	gates="$$(awk '/^  _[0-9]+_ / && !/removed/ {print $$1}' $(ECO2)/7_eco2_edits.txt | sort -u | tr '\n' ' ')"; \
+	for mode in $(ECO1_MODES); do \
+	  for stage in before:$(ECO1)/final.odb after:$(ECO2)/final.odb; do \
+	    GATES="$$gates" DESIGN=$${stage#*:} LABEL=$${stage%%:*} MODE=$$mode OUTPUT=$(ECO2)/timing_$${stage%%:*}_$$mode.txt \
+	      BUILD_DIR=$(ECO2)/timing/$${stage%%:*}_$$mode SDC=constraints/dpb_$$mode.sdc \
+	      $(call run_report,flow/eco1_timing.tcl,$(ECO2)/timing_$${stage%%:*}_$$mode.log) & \
+	  done; wait; \
+	done
+	python3 scripts/eco_compare.py --before $(ECO1)/final.def --after $(ECO2)/final.def \
+	  --edits $(ECO2)/7_eco2_edits.txt $(addprefix --timing ,$(foreach mode,$(ECO1_MODES),$(ECO2)/timing_before_$(mode).txt $(ECO2)/timing_after_$(mode).txt)) \
+	  | sed 's/^# ECO report of release 1.1$$/# ECO report of release 1.2/' > $@.new && mv $@.new $@
+	cat $@
+
+# Equivalence of the ECO's netlist with the patched RTL of 1.2, scan held
+# off. Like eco1-equiv it builds nothing: run make eco2 first.
+eco2-equiv: BUILD = $(ECO2)
+eco2-equiv: RTL_FILES = $(ECO2_RTL_FILES)
+eco2-equiv: EQUIV_NETLIST = $(ECO2)/final.v
+eco2-equiv:
+	test -f $(ECO2)/final.v && test -d $(ECO2)/stages || { echo "eco2-equiv: run make eco2 first"; exit 1; }
+	$(run_equiv)
+
+# Every bench run on seeds 1 to SEEDS of one source tree, outside CI. TREE
+# names the tree's design.json, for example $(ECO2_SRC)/design.json after
+# make eco2-src.
+SEEDS ?= 20
+TREE ?= design.json
+REGRESS_OUT ?= build/regress
+.PHONY: regress
+regress:
+	python3 -B tools/regress.py --design $(TREE) --seeds $(SEEDS) --jobs 4 --out $(REGRESS_OUT)
+
 # Checks of the placed design
 check: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_floorplan.def \
@@ -246,6 +336,10 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def
 signoff-eco1: $(ECO1)/final.gds $(ECO1)/synth.v $(ECO1)/7_eco1_report.txt
 	$(call run_signoff,signoff/dpb_eco1.toml,$(ECO1),-D release=$(BUILD),--rtl $(ECO1_SRC)/rtl)
 
+# Release 1.2 from its ECO, with the four-state check on its patched RTL
+signoff-eco2: $(ECO2)/final.gds $(ECO2)/synth.v $(ECO2)/7_eco2_report.txt
+	$(call run_signoff,signoff/dpb_eco2.toml,$(ECO2),-D start=$(ECO1),--rtl $(ECO2_SRC)/rtl)
+
 # Insertion delay and skew alone
 clocks: $(BUILD)/final.def
 	for corner in SS FF; do $(call clock_report,$$corner) || exit 1; done
@@ -256,6 +350,9 @@ scan-en: $(BUILD)/final.def
 
 scan-en-eco1: $(ECO1)/final.def
 	$(call scan_en_report,$(ECO1))
+
+scan-en-eco2: $(ECO2)/final.def
+	$(call scan_en_report,$(ECO2))
 
 # Views for the level above: GDS, netlist, parasitics, abstract, constraints
 # and timing models. Each model is written in a session of its own, since a
@@ -293,6 +390,16 @@ handoff-eco1: $(ECO1)/final.gds $(ECO1)/final.def $(BUILD)/final.def
 	cp $(BUILD)/handoff/dpb.lef $(ECO1)/release10/dpb.lef
 	diff $(ECO1)/release10/dpb.lef $(ECO1)/handoff/dpb.lef
 	echo "handoff: the abstract of release 1.1 equals that of release 1.0"
+
+# Views of release 1.2. Its abstract must equal that of release 1.0 pin for
+# pin, since the ECO moved no pin.
+handoff-eco2: $(ECO2)/final.gds $(ECO2)/final.def $(BUILD)/final.def
+	$(call run_handoff,$(ECO2))
+	mkdir -p $(BUILD)/handoff $(ECO2)/release10
+	BUILD_DIR=$(BUILD) SDC=$(SDC_LAYOUT) $(call run_report,flow/abstract.tcl,$(ECO2)/release10/abstract.log)
+	cp $(BUILD)/handoff/dpb.lef $(ECO2)/release10/dpb.lef
+	diff $(ECO2)/release10/dpb.lef $(ECO2)/handoff/dpb.lef
+	echo "handoff: the abstract of release 1.2 equals that of release 1.0"
 
 clean:
 	rm -rf $(BUILD)

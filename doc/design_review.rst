@@ -171,6 +171,62 @@ which are recorded under runs/.
        placement run
      - floorplan check: pass, 45.4 um to spare beside the row. Global
        routing: no overflow after rip-up in every routed run (R1 to R6)
+   * - DR-14
+     - The three-term map, bits 13:12 XORed with ``lc[1:0] ^ lr[1:0]``,
+       keeps the group on the write-back's step from chroma ``lr`` = 2m+1
+       at an even ``lc`` to luma ``lr`` = 2m at ``lc + 1``: 48 of 383 write
+       pairs of the workload stay in one group.
+     - medium
+     - Release 1.2 has a rule for the step to the next macroblock, and its
+       map (bit 13 with ``lc[0] ^ lr[0]``, bit 12 with the plane) keeps the
+       group there only from one column in 32, listed by format in
+       "Malachite-DPB interface", "Picture storage in DRAM".
+     - every pair of every run of the 1.2 bench; ``test=workload``
+     - 1.2 RTL: every next-macroblock step changes group except the two
+       allowed ones from ``lc`` = 15, whose banks differ;
+       ``write_group_stay_percent`` 1 (4 of 385, two of them a diagonal
+       pair that the scheduler reordered)
+   * - DR-15
+     - At 8-bit 4:2:2 a macroblock's luma and chroma line blocks have the
+       same ``lr`` and ``lc``, so a map without the plane puts them in one
+       bank and another DRAM row.
+     - medium
+     - The plane enters the XOR on bit 12; the miss controller's address
+       stages carry it in two new registers.
+     - ``test=backpressure`` (8-bit 4:2:2 write-back), and the pairing of
+       every tile write with the other plane's line blocks of its
+       macroblock in every run
+     - 1.2 RTL: 24 luma-to-chroma pairs at 8-bit 4:2:2, all changing
+       group; no pair of one macroblock shares a group in any format. A
+       copy with the 1.2 map less the plane fails both checks.
+   * - DR-16
+     - The workload draws each motion vector, so the fill stream and the
+       fill figure move with the seed; 1.0's 32.7% lay under the rounding
+       edge of its 33.
+     - low
+     - The per-pair rules are the target for every seed, the fill figure
+       keeps a bound for the workload's own seed, and the seed regression
+       reports its spread.
+     - ``make regress`` on the 1.2 sources, seeds 1 to 20
+     - every per-pair rule held on all 240 simulations;
+       ``fill_group_stay_percent`` 3 to 4 over the seeds (1.0: 32 to 34,
+       1.1: 61 to 63)
+   * - DR-17
+     - A third DRAM layout would ship under the ID of 1.0.
+     - medium
+     - The version byte of ``ID`` is 0x02 in release 1.2.
+     - ``test=regs``
+     - 1.2 RTL: ``ID`` reads 0x44504202; the 1.2 bench fails on the 1.1
+       RTL with "ID reads 44504201"
+   * - DR-18
+     - Where the group stays, the bank inside it must differ; in 1.1
+       bits 11:10 stay from ``lc`` 0 to 1, and in 1.0 the whole bank stays
+       from ``lc`` = 7 (mod 16).
+     - low
+     - In 1.2 bits 11:10 are ``lc[3:2]``, and every step that keeps the
+       group comes from ``lc`` = 15 (mod 16), where they go from 3 to 0.
+     - every pair of every run of the 1.2 bench
+     - 1.2 RTL: no pair keeps both group and bank
    * - PR-1
      - Bank bits XORed with the MB row: a 4:2:0 8-bit chroma line block
        holds the chroma of two MB rows, which got different XOR values, so

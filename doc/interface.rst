@@ -294,8 +294,38 @@ The block caches reference data. A request whose lines are all cached, and
 that finds no older response pending, shows its first beat at most 8
 ``pclk`` cycles after it was accepted: accepted at edge ``n``, ``ref_rsp_valid``
 is high after edge ``n + 8`` at the latest. The bench reports the worst such
-figure as ``hit_cycles``. A request that waits behind older responses, or
-needs a fill from DRAM, has no latency bound beyond forward progress.
+figure as ``hit_cycles``.
+
+A request that needs fills from DRAM is woken when the last of them has been
+written into the cache. If no older response is pending then, its first beat
+shows at most 40 ``pclk`` cycles after the first ``pclk`` edge that follows
+the last R beat of that fill. The count behind the bound is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``pclk`` cycles
+   * - Last beat into the fill FIFO on ``mclk``, Gray pointer through the
+       two-flop synchronizer
+     - up to 4
+   * - Last half line into the two data macros, two words each, and its
+       release
+     - 3
+   * - Miss entry retired, waiting request woken and its first row issued
+     - 1
+   * - Row read to the port: macro address register, macro read, capture,
+       align, output register
+     - 5
+   * - Total
+     - 13
+
+The bound of 40 leaves a margin for a first half line that is still being
+written when the second arrives. An ``mclk`` reset does not hold back a
+response whose lines are in the cache: its beats go on while the block
+restarts. A fill whose data was not yet in the cache is issued again after
+the restart, and the bound counts from that fill. A request that waits
+behind older responses has no latency bound beyond forward progress.
 
 Reconstructed macroblocks (north, ``pclk``)
 -------------------------------------------
@@ -580,6 +610,12 @@ it, reading the macroblocks from ``tests/cases/grouped_rows.txt``:
   case opens a row under the 1.1 map whatever the scheduler does, since the
   luma and chroma line blocks of one column then share a bank and no other
   column of the window does.
+- Under the 1.2 map the luma and chroma line blocks of one column never
+  share a bank, so its case takes the columns 0, 16, 33 and 49, each plus 0,
+  64, 128 and 192. Bank 0 then holds the luma line blocks of columns 0 and
+  33 and the chroma line blocks of columns 16 and 49, and bank 4 the other
+  four, so each of the two banks alternates between its luma and its chroma
+  row in the write-back order.
 - A macroblock writes one luma line block and then one chroma line block,
   four tiles each. The write-back order therefore goes four tiles to the luma
   row of bank 0, four to the chroma row, and back to the luma row with the
@@ -589,27 +625,45 @@ it, reading the macroblocks from ``tests/cases/grouped_rows.txt``:
 The pixel port delivers a tile every 4.25 ``pclk`` cycles (34 beats for 8
 tiles), and the write channel takes one about every five ``mclk`` cycles, so
 the write-back FIFO backs up and the window stays full after the first few
-macroblocks. A scheduler that issues in arrival order opens a row at every
-line block, one open in four tile writes. A full window spans three line blocks of the
-write-back order, for example luma, chroma and luma. Once the scheduler has
-opened the luma row, both luma line blocks are hits and it issues them
-first, eight writes in all. The next luma line block lies behind the chroma
-line block that still waits, outside the window, so the scheduler opens the
-chroma row next, and that run again takes two line blocks. The direction
-rule would end a run after eight writes as well. A scheduler that groups by
-bank and row therefore opens one row in eight tile writes. The bound lies
-halfway, at three opens in 16 tile writes, and the line blocks written
-before the window fills, which open one row each, stay within its margin:
+macroblocks. About five of its 12 entries are held by writes that have been
+issued and wait for their W data or their B response, so about seven tiles
+wait to be chosen. A scheduler that issues in arrival order opens a row at
+every line block, one open in four tile writes. A scheduler that groups by
+bank and row issues the write-back order (L0, C0, L1, C1, and so on) in runs
+of two line blocks of one row. Once it has opened the luma row, both luma
+line blocks are hits and it issues them first, eight writes in all, and the
+direction rule then ends the run. The next luma line block lies behind the
+chroma line block that still waits, so the scheduler opens the chroma row
+next, and that run again takes two line blocks. A scheduler that groups by
+bank and row therefore opens one row in eight tile writes.
 
-- In the grouping case, at most 18.75% of the tile writes open a row.
+The grouping makes each chroma line block wait, and the age rule of the
+scheduler limits that wait. The first tile of C2 enters the window as the
+seventh waiting tile, behind the last two tiles of C1 and the four of L2, and
+the four tiles of L3 are issued before it as well, so it waits for ten tile
+writes. If ten tile writes in a row take 63 ``mclk`` cycles or more, C2
+reaches the age limit, goes ahead of every other burst and cuts the luma run
+short, and the tiles that follow it leave in about arrival order. The
+grouping thus holds while every ten consecutive tile writes take fewer than
+63 ``mclk`` cycles. The bound lies halfway between the two schedulers, at
+three opens in 16 tile writes, and the line blocks written before the window
+fills, which open one row each, stay within its margin:
+
+- In the grouping case, while every ten consecutive tile writes take fewer
+  than 63 ``mclk`` cycles, at most 18.75% of the tile writes open a row.
+
+For a slower write channel this page gives no bound on the row opens of the
+case. As the channel slows, the share approaches that of arrival order.
 
 The hazards run counts the opens of this phase alone, prints the share as
-``grouped_row_open_percent`` and fails above the bound. On the RTL it
-measured 34 opens (13%): one for each of the first four line blocks and one
-for every eight tiles after them. Note that the
-grouping needs waiting tiles in the window. Writes that wait for their W
-data or their B response keep their entries, so a slow write channel leaves
-fewer tiles to choose from. The case keeps the channel fast for that reason.
+``grouped_row_open_percent`` and fails above the bound. It also times the AW
+handshakes of the phase and prints the longest time that ten tile writes in
+a row took. The case with the memory always ready must meet the condition,
+and fails if it does not. The run then plays the case a second time with the
+memory ready 30% of the time (``tests/cases/grouped_rows_slow.txt``), which
+lies outside the condition. It prints that case's share as
+``grouped_slow_row_open_percent`` and judges the bound only if the condition
+holds after all.
 
 .. list-table:: Row opens in the grouping case (256 tile writes)
    :header-rows: 1
@@ -627,14 +681,19 @@ fewer tiles to choose from. The case keeps the channel fast for that reason.
      - 32
      - 12.5%
      - derived
-   * - Bound
+   * - Bound, while ten tile writes take fewer than 63 ``mclk`` cycles
      - 48
      - 18.75%
      -
-   * - RTL
+   * - RTL, memory always ready (at most 50 cycles for ten writes)
      - 34
      - 13%
      - measured, ``test=hazards``
+   * - RTL, memory ready 30% of the time (up to 110 cycles for ten
+       writes)
+     - 56 to 64
+     - 22% to 25%
+     - measured, outside the condition, seeds 1 to 20
 
 APB register port (west, ``apb_clk``)
 -------------------------------------
@@ -758,8 +817,9 @@ leaves an AXI transaction half done.
      - Must be asserted only together with the NoC port's reset. Empties the
        scheduler window and the AXI channels.
      - No accepted work is lost. Fills that were outstanding and tile writes
-       without a B response are issued again after the reset ends. ``pclk``
-       ports only see backpressure meanwhile.
+       without a B response are issued again after the reset ends. The
+       ``pclk`` input ports see backpressure meanwhile, and reference
+       responses whose lines are cached go on.
    * - ``apb_rst_n``
      - Returns every register to its reset value and clears ``apb_irq``.
      - The ``pclk`` slot table keeps its entries until a new slot write

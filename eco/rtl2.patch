@@ -88,3 +88,35 @@
  
    typedef enum logic [1:0] {
      CHANNEL_IDLE   = 2'd0,
+--- a/rtl/ref_align.sv
++++ b/rtl/ref_align.sv
+@@ -6,6 +6,7 @@
+   input  logic clk,
+   input  logic rst_n,
+   input  logic p_run,
++  input  logic p_mclk_lost,
+ 
+   input  logic             row_valid,
+   input  logic             row_left,
+@@ -163,8 +164,9 @@
+       if (output_take) begin
+         output_full <= output_load;
+       end
+-      // Show no new beat while the restart runs, but keep a beat that is already shown
+-      ref_rsp_valid <= (ref_rsp_valid && !ref_rsp_ready) || (p_run && (output_take ? output_load : output_full));
++      // Show no new beat while a pclk reset restarts the block, but keep a
++      // beat that is already shown. An mclk restart lets cached data go on.
++      ref_rsp_valid <= (ref_rsp_valid && !ref_rsp_ready) || ((p_run || p_mclk_lost) && (output_take ? output_load : output_full));
+     end
+   end
+ 
+--- a/rtl/ref_cache.sv
++++ b/rtl/ref_cache.sv
+@@ -283,6 +283,7 @@
+     .clk            (pclk),
+     .rst_n          (pclk_rst_n),
+     .p_run          (p_run),
++    .p_mclk_lost    (p_mclk_lost),
+     .row_valid      (row_valid),
+     .row_left       (row_left),
+     .row_half       (row_half),

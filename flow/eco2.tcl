@@ -87,12 +87,11 @@ proc move_pin {iterm net} {
   $iterm connect $net
 }
 
-# Follow a register's output through inverters and buffers, and note the
-# polarity of each net against the register's value
-proc literal_nets {inst} {
-  set start [pin_net $inst QN]
-  set found [dict create $start 1]
-  set queue [list $start 1]
+# Follow a net through inverters and buffers, and note the polarity of each
+# net against the value that the first one carries at the given polarity
+proc literal_from {start start_polarity} {
+  set found [dict create $start $start_polarity]
+  set queue [list $start $start_polarity]
   while {[llength $queue]} {
     set queue [lassign $queue net polarity]
     foreach iterm [$net getITerms] {
@@ -112,6 +111,10 @@ proc literal_nets {inst} {
     }
   }
   return $found
+}
+
+proc literal_nets {inst} {
+  return [literal_from [pin_net $inst QN] 1]
 }
 
 proc distance {inst other} {
@@ -473,6 +476,98 @@ foreach {bit master term} [list 1 OR2x2_ASAP7_75t_R $id_load 0 AND2x2_ASAP7_75t_
   note [format "ID bit %d: %s %s between %s and %s/D, with %s" $bit [$gate getName] $master \
     [$old getName] [$register getName] [$term getName]]
 }
+# -----------------------------------------------------------------------------
+# Response valid: beats of cached data go on while an mclk reset restarts the
+# block, so the valid logic of ref_align reads the pixel-side run flag ORed
+# with p_mclk_lost. The run flag is p_run and slot_table_loaded, formed from
+# their QN outputs.
+set run_literal [literal_nets [find_inst {u_reset_bridge.p_run$_SDFF_PP0_}]]
+set loaded_literal [literal_nets [find_inst {u_slot_table.slot_table_loaded$_SDFFE_PP0P_}]]
+set lost_register [find_inst {u_reset_bridge.p_mclk_lost$_SDFFE_PP0P_}]
+set lost_literal [literal_nets $lost_register]
+
+# Find the gates of the run flag and the nets that carry it
+set flag_literal [dict create]
+set flag_gates {}
+dict for {net polarity} $run_literal {
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {![regexp {^(AND2|OR2|NAND2|NOR2)x} $cell -> kind]} continue
+    set other [pin_net $inst [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+    if {![dict exists $loaded_literal $other]} continue
+    set loaded_polarity [dict get $loaded_literal $other]
+    set found ""
+    foreach run {0 1} {
+      foreach loaded {0 1} {
+        set a [expr {$run ^ $polarity}]
+        set b [expr {$loaded ^ $loaded_polarity}]
+        set out [dict get [list AND2 [expr {$a && $b}] OR2 [expr {$a || $b}] \
+          NAND2 [expr {!($a && $b)}] NOR2 [expr {!($a || $b)}]] $kind]
+        lappend found [expr {$out ^ ($run && $loaded)}]
+      }
+    }
+    if {[lsort -unique $found] ni {0 1}} continue
+    set flag_literal [dict merge $flag_literal [literal_from [pin_net $inst Y] [lindex $found 0]]]
+    lappend flag_gates [$inst getName]
+  }
+}
+if {![llength $flag_gates]} {
+  error "eco2: no gate forms the run flag from p_run and slot_table_loaded"
+}
+
+# Walk back from the valid register through buffers to its logic
+set valid_register [find_inst {u_ref_cache.u_ref_align.ref_rsp_valid$_SDFF_PP0_}]
+set net [pin_net $valid_register D]
+while {1} {
+  set logic [[driver_of $net] getInst]
+  set cell [[$logic getMaster] getName]
+  if {!([string match BUF* $cell] || [string match HB* $cell])} break
+  set net [pin_net $logic A]
+}
+set flag_pins [lmap iterm [$logic getITerms] {
+  expr {[$iterm isInputSignal] && [dict exists $flag_literal [$iterm getNet]] ? $iterm : [continue]}
+}]
+if {[llength $flag_pins] != 1} {
+  error "eco2: the valid logic [$logic getName] reads the run flag at [llength $flag_pins] pins, not one"
+}
+set flag_pin [lindex $flag_pins 0]
+if {[dict get $flag_literal [$flag_pin getNet]] != 0} {
+  error "eco2: the valid logic reads the run flag inverted"
+}
+
+# The run flag OR p_mclk_lost is a NAND of their inverses
+proc nearest_literal {literals wanted inst} {
+  set best ""
+  dict for {net polarity} $literals {
+    if {$polarity != $wanted} continue
+    set far [distance [[driver_of $net] getInst] $inst]
+    if {$best eq "" || $far < $nearest} {
+      set best $net
+      set nearest $far
+    }
+  }
+  if {$best eq ""} {
+    error "eco2: no literal of polarity $wanted near [$inst getName]"
+  }
+  return $best
+}
+set flag_n [nearest_literal $flag_literal 1 $logic]
+set lost_n [nearest_literal $lost_literal 1 $logic]
+set gate [new_inst NAND2x1_ASAP7_75t_R eco2_response_run {*}[$logic getLocation]]
+set next [new_net eco2_response_run_next]
+[$gate findITerm A] connect $flag_n
+[$gate findITerm B] connect $lost_n
+[$gate findITerm Y] connect $next
+set old [$flag_pin getNet]
+move_pin $flag_pin $next
+touch $flag_n $lost_n $next
+lappend new_cells $gate
+lappend windows [$logic getLocation]
+note [format "response valid: %s NAND2x1 of %s (run flag inverted, from %s) and %s (p_mclk_lost inverted) to %s/%s in place of %s" \
+  [$gate getName] [$flag_n getName] [join $flag_gates {, }] [$lost_n getName] [$logic getName] \
+  [[$flag_pin getMTerm] getName] [$old getName]]
+
 global_connect
 
 # -----------------------------------------------------------------------------
