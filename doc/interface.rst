@@ -686,11 +686,11 @@ holds after all.
      - 18.75%
      -
    * - RTL, memory always ready (at most 50 cycles for ten writes)
-     - 34
-     - 13%
+     - 34 (1.0, 1.1), 36 (1.2)
+     - 13%, 14%
      - measured, ``test=hazards``
-   * - RTL, memory ready 30% of the time (up to 110 cycles for ten
-       writes)
+   * - RTL 1.2, memory ready 30% of the time (106 cycles for ten writes
+       at seed 1)
      - 56 to 64
      - 22% to 25%
      - measured, outside the condition, seeds 1 to 20
