@@ -568,6 +568,32 @@ note [format "response valid: %s NAND2x1 of %s (run flag inverted, from %s) and 
   [$gate getName] [$flag_n getName] [join $flag_gates {, }] [$lost_n getName] [$logic getName] \
   [[$flag_pin getMTerm] getName] [$old getName]]
 
+# -----------------------------------------------------------------------------
+# Buffer each input of a new gate whose driver lies far away, beside the
+# driver. Such a branch broke the slew limit of 0.32 ns at SS (0.38 ns over
+# 205 um from an INVx3, 0.34 ns over 255 um from a register).
+set far_limit 150000
+foreach gate $new_cells {
+  if {[[$gate getMaster] isSequential]} continue
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    set driver [[driver_of $net] getInst]
+    set far [distance $driver $gate]
+    if {$far <= $far_limit} continue
+    set pin [[$iterm getMTerm] getName]
+    set buffer [new_inst BUFx6f_ASAP7_75t_R "[$gate getName]_[string tolower $pin]_buffer" {*}[$driver getLocation]]
+    set output [new_net "[$gate getName]_[string tolower $pin]_buffered"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    move_pin $iterm $output
+    touch $net $output
+    lappend new_cells $buffer
+    lappend windows [$driver getLocation]
+    note [format "buffer %s BUFx6f beside %s for %s/%s, %.1f um away" [$buffer getName] [$driver getName] \
+      [$gate getName] $pin [expr {$far / 1000.0}]]
+  }
+}
 global_connect
 
 # -----------------------------------------------------------------------------

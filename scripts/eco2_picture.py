@@ -61,6 +61,7 @@ edit_patterns = [
     ("id_term", r"ID: load term (\S+) from \S+, inverse (\S+)"),
     ("id_bit", r"ID bit \d+: (\S+) \S+ between (\S+) and (\S+)/(\S+), with (\S+)"),
     ("response", r"response valid: (\S+) \S+ of (\S+) \([^)]*\) and (\S+) \([^)]*\) to (\S+)/(\S+) in place of (\S+)"),
+    ("buffer", r"buffer (\S+) \S+ beside (\S+) for (\S+)/(\S+), \S+ um away"),
     ("fill", r"fill: \d+ cells taken out around \d+ new cells"),
     ("placed", r"placed (\S+) +(\S+) +at (\S+) (\S+)"),
     ("clock", r"clock (\S+) from (\S+) \(\S+, \S+ um away\)"),
@@ -109,6 +110,11 @@ with open(edits_file) as edits:
             group("response valid")["added"].add(match[1])
             rewire("response valid", match[4], match[5])
             group("response valid")["nets"].update((match[2], match[3], match[6]))
+        elif kind == "buffer":
+            owners = [key for key in groups if match[3] in groups[key]["added"]]
+            if len(owners) != 1:
+                fail(f"{edits_file}:{number}: buffer {match[1]} feeds {match[3]}, which no group added")
+            groups[owners[0]]["added"].add(match[1])
         elif kind == "placed":
             placed[match[1]] = match[2]
         elif kind == "rerouted":
@@ -564,11 +570,14 @@ for key in order:
     for index, cluster in enumerate(clusters_of(members_of(key))):
         box = die_panel.to_canvas(windows[key] if index == 0 else cluster["box"]).enlarged(6, 6)
         ring("marker", box, 1.5)
-        text = f"{numbers[key]} {titles.get(key, key)}" if index == 0 else f"{numbers[key]} moved loads ({len(cluster['cells'])} cells)"
-        tags.append((text, box))
-middle = die_panel.frame.center().y
-callouts(die_panel, [tag for tag in tags if tag[1].center().y >= middle], "top")
-callouts(die_panel, [tag for tag in tags if tag[1].center().y < middle], "bottom")
+        count = len(cluster["cells"])
+        text = (f"{numbers[key]} {titles.get(key, key)}" if index == 0
+                else f"{numbers[key]} outside the window, {count} cell{'s' if count > 1 else ''}")
+        tags.append((text, box, index == 0))
+
+# Tag the windows above the die and the cells outside them below it
+callouts(die_panel, [tag[:2] for tag in tags if tag[2]], "top")
+callouts(die_panel, [tag[:2] for tag in tags if not tag[2]], "bottom")
 
 # Draw the write-back packer window at the right of the die
 pack_panel = Panel(windows[pack_key], 1240, miss_panel.frame.top + 135, 320, 320)

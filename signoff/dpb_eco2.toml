@@ -26,13 +26,13 @@ except = [
   "u_ref_cache.u_miss_ctrl.address_plane1$_DFFE_PP_",
   "u_ref_cache.u_miss_ctrl.address_plane2$_DFFE_PP_",
 ]
-reason = "The ECO adds the two plane registers of the miss controller with their enable logic, the two gates of the ID version bits and the gate that lets response beats go on during an mclk restart, and rewires the bank XOR gates. _133422_, the 1.1 gate of bit 11 of the miss controller's map, is removed, since bit 11 is the column bit alone in 1.2. address_plane1 and address_plane2 are the new registers: each is a sink of the nearest leaf buffer of the pclk tree, which is otherwise unchanged. Every other cell keeps its place, and only fill around the new cells is replaced."
+reason = "The ECO adds the two plane registers of the miss controller with their enable logic, the two gates of the ID version bits, the gate that lets response beats go on during an mclk restart and two buffers beside far drivers of the new gates, and rewires the bank XOR gates. _133422_, the 1.1 gate of bit 11 of the miss controller's map, is removed, since bit 11 is the column bit alone in 1.2. address_plane1 and address_plane2 are the new registers: each is a sink of the nearest leaf buffer of the pclk tree, which is otherwise unchanged. Every other cell keeps its place, and only fill around the new cells is replaced."
 
 # The ECO's own targets: the cells and nets it changes, and the bank-group
 # figures of the workload
 [[goal]]
 figure = "cells_added"
-max = 7
+max = 9
 
 [[goal]]
 figure = "cells_removed"
@@ -48,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 62
+max = 70
 
 [[goal]]
 figure = "bench_write_group_stay_percent"
