@@ -440,3 +440,43 @@ which are recorded under runs/.
        them first on the address check.
      - patched bench on the 1.0 RTL
      - open, weakness listed
+   * - IM-15
+     - ``reset_mclk`` at seeds 3 and 12: an ``mclk`` reset lands a few
+       cycles after a request's last fill was installed, and its first beat
+       comes 79 (75) ``pclk`` cycles after the fill, against 40.
+       ``ref_align`` showed no new beat while the run flag was 0, although
+       the specification lets responses that need no fill go on during an
+       ``mclk`` restart.
+     - medium
+     - Release 1.2: ``ref_align`` shows new beats while the run flag or
+       ``p_mclk_lost`` is 1 (one NAND2 in the ECO). The interface states the
+       40-cycle wake bound with its count.
+     - ``test=reset_mclk`` at seed 3 in the 1.2 bench; ``make regress``
+     - 1.0 and 1.1: seeds 3 and 12 fail. 1.2: 20 of 20 seeds pass, worst
+       wake 13 (``runs/reset_mclk_wake.rst``)
+   * - IM-16
+     - The grouping case with the memory ready 30% of the time opens 60 of
+       256 rows against 18.75%. The bound's derivation left out the
+       scheduler's age rule, which issues a passed-over line block after 63
+       ``mclk`` cycles and breaks the runs once ten tile writes take longer.
+     - low
+     - The bound is corrected in the interface specification: it holds
+       while every ten tile writes in a row take fewer than 63 ``mclk``
+       cycles. The bench times the AW handshakes, requires the condition of
+       the fast case and judges the slow case only inside it. An age rule
+       counted in cycles in which the channel could take the burst keeps the
+       grouping at every pace; it changes the specified rule and stays
+       listed for the next base-layer release.
+     - ``test=hazards`` (both cases); ``make regress``
+     - 1.2: fast case 36 of 256, slow case 56 to 64 of 256 over seeds 1 to
+       20, not judged (``runs/grouping_write_ready.rst``); open, fix
+       listed
+   * - IM-17
+     - The intra neighbor and deblock responses (``store_response``) are
+       held while an ``mclk`` reset restarts the block, in the same way as
+       the reference responses were, although they never need a fill.
+     - low
+     - None in release 1.2. No bench run measures these responses across an
+       ``mclk`` restart.
+     - none
+     - open, weakness listed

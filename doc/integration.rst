@@ -533,6 +533,32 @@ group taken from address bits 13:12 and the bank inside the group from bits
 11:10. Slot bases and pitches are programmed as in 1.0, since the map still
 takes them in 16 KB units.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the DRAM bank bits again, so that every step of the
+block's own burst order leaves the bank group, and raises the version byte
+of ``ID`` to 0x02 ("Malachite-DPB interface", sections on the picture layout
+and the registers). Software can tell the three layouts apart by ``ID`` only
+from 1.2 on, since 1.0 and 1.1 both read 0x44504201. Reference responses
+whose lines are cached now go on while an ``mclk`` reset restarts the block;
+the intra neighbor and deblock responses still pause until it has restarted.
+
+Its layout E2 is E1 with nine cells added and one removed, and the nets of
+the change routed again. The outline, pins, keep-out and supply pins are unchanged, and
+``make handoff-eco2`` builds its views into ``build/eco2/handoff``. Its
+abstract equals that of release 1.0 byte for byte, and its timing models
+agree with flat timing of the E2 netlist within 1.75 ps in every port group
+("Hand-off views from R6 and R7" under runs/). Replace the netlist, SPEF, GDS
+and models of 1.1 with those of 1.2. The floorplan and the abstract need no
+change.
+
+Release 1.2 expects the LPDDR5 controller in bank-group mode, with the bank
+group taken from address bits 13:12 and the bank inside the group from bits
+11:10, as 1.1 does. Slot bases and pitches are programmed as before. The
+luma and chroma planes of a slot must not share a 16 KB unit, which every
+earlier release needed as well.
+
 What the views do not cover
 ---------------------------
 

@@ -143,6 +143,29 @@ stage did not produce the figure.
      - 0 (router)
      - 19,012
      - 125,244
+   * - E2a
+     - da12685 (patched copy of 1.2)
+     - functional ECO on E1: 7 cells added, 1 removed, extracted; its full
+       sign-off failed the SS slew limit at two new-gate inputs and was
+       stopped
+     - SS +27.1 / +133.1 / +501.8; FF +241.8 / +335.3 / +658.4
+     - 0
+     - FF +16.3 (pclk), +18.1 (mclk)
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - E2
+     - 371de6a (patched copy of 1.2)
+     - functional ECO on E1: 9 cells added (two with a buffer beside a far
+       driver), 1 removed, 70 nets routed again, extracted
+     - SS +27.2 / +133.1 / +501.8; FF +241.8 / +335.3 / +658.4
+     - 0
+     - FF +16.3 (pclk), +18.1 (mclk)
+     - 0
+     - 0 (router)
+     - -
+     - -
 
 Records:
 
@@ -165,3 +188,12 @@ Records:
   must pass, and the scheduler survivors of the mutants check.
 - ``eco1_bank_map.rst``: run E1, the bank map ECO of release 1.1, its bench
   and its bank-group figures, and its sign-off runs.
+- ``eco2_bank_map.rst``: runs E2a and E2, the bank map and ID ECO of release
+  1.2, why it could not be metal-only, its report, and the failed first
+  sign-off.
+- ``reset_mclk_wake.rst``: the wake failure of ``reset_mclk`` at seeds 3 and
+  12, its cause in ``ref_align`` and the fix in release 1.2.
+- ``grouping_write_ready.rst``: the grouping case with a slow write channel,
+  the scheduler's age rule, and the corrected bound.
+- ``seed_regression.rst``: every bench run on seeds 1 to 20 of releases 1.0,
+  1.1 and 1.2, and the spread of the workload figures.

@@ -436,3 +436,25 @@ flat, 6,071.94 ps in the model). Port by port the largest difference is
   check_timing_model: func slow axi input hold: 271 ports, largest difference -19.56 ps at axi_rdata[187], 258 past 3.0 ps
   check_timing_model: every group within 3.0 ps or 0.1% of its slack
   handoff: the abstract of release 1.1 equals that of release 1.0
+
+Release 1.2 on E2
+-----------------
+
+``make handoff-eco2`` built the views of release 1.2 from layout E2 (at
+371de6a) in ``build/eco2/handoff`` in 19 minutes, with the same scripts and
+checks. The
+abstract matches the routed DEF of E2, and it is equal byte for byte to the
+abstract of R7, so every pin, its shape and its order are those of release
+1.0. The ECO added nine cells and removed one inside the outline, which the
+abstract obstructs on M1 to M7 anyway.
+
+The six timing models were checked against flat timing of the E2 netlist
+with its SPEF, each corner written in a session of its own. All 64 timed
+groups lie within 1.75 ps of flat timing, the largest being the AXI input
+hold at FF in ``func`` and ``capture`` (17.74 ps flat, 15.99 ps in the
+model). Port by port the largest difference is again -19.56 ps at
+``axi_rdata[187]`` (input hold, SS)::
+
+  check_timing_model: func slow axi input hold: 271 ports, largest difference -19.56 ps at axi_rdata[187], 258 past 3.0 ps
+  check_timing_model: every group within 3.0 ps or 0.1% of its slack
+  handoff: the abstract of release 1.2 equals that of release 1.0
