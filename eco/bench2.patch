@@ -458,7 +458,17 @@ diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
      if (reason != "") begin
        fail(reason);
      end
-@@ -1837,6 +1850,11 @@
+@@ -1425,6 +1438,9 @@
+         done = 1;
+       end
+     join_none
++    // Start the access before the first pulse, since the order of a forked
++    // process against a clock edge in the same time step is free
++    #1.0;
+     scan_pulse();
+     apb_rst_n = 1;
+     scan_pulse();
+@@ -1837,6 +1853,11 @@
      probe_hits(6, 1, 2);
      wait_writes(20000);
      check_dram();
@@ -470,7 +480,7 @@ diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
    endtask
  
    // Random latency, reordered write responses and error responses
-@@ -2802,22 +2820,35 @@
+@@ -2802,22 +2823,35 @@
        end
      end
      $display("[%0t] %s: slot writes behind waiting requests done for every slot", $realtime, test_name);
@@ -510,7 +520,7 @@ diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
      string cases;
      string case_file;
  
-@@ -2825,12 +2856,14 @@
+@@ -2825,12 +2859,14 @@
      wait_writes(20000);
      opens = u_memory.write_row_opens;
      bursts = u_memory.write_bursts;
@@ -526,7 +536,7 @@ diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
      file = $fopen(case_file, "r");
      if (file == 0) begin
        fail($sformatf("cannot open %s", case_file));
-@@ -2850,6 +2883,9 @@
+@@ -2850,6 +2886,9 @@
          u_memory.write_latency_max = values[1];
        end else if (kind == "mb" && $sscanf(line, "mb %d %d %d", values[0], values[1], values[2]) == 3) begin
          traffic.push_macroblock(values[0], values[1], values[2], 900 + count, -1, 0, 0);
@@ -536,7 +546,7 @@ diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
          count++;
        end else begin
          fail($sformatf("%s: line not understood: %s", case_file, line));
-@@ -2860,16 +2896,88 @@
+@@ -2860,16 +2899,88 @@
        fail($sformatf("%s holds no macroblock", case_file));
        return;
      end
@@ -628,7 +638,7 @@ diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
      if (bursts == 0 || opens * 16 > bursts * GROUPED_ROW_OPENS_PER_16) begin
        fail($sformatf("%0d of %0d tile writes of %s opened a DRAM row, more than %0d in 16", opens, bursts,
                       case_file, GROUPED_ROW_OPENS_PER_16));
-@@ -2922,7 +3030,11 @@
+@@ -2922,7 +3033,11 @@
      start_block();
  
      // Reset values

@@ -97,11 +97,23 @@ The team's simulator was tried first. The bench's ``$urandom(seed)`` seeds
 only its own process there, so ``+seed`` alone left every seed with the same
 log, and with the simulator's own seed option its seed N is not the sign-off
 seed N (the ``reset_mclk`` wake failure appeared at seeds 8 and 13). The
-``regs`` run also fails there on every seed, on an APB write in the first
-cycles after ``apb_rst_n`` rose in test mode, and passes in the sign-off
-simulator. That difference was not traced and stays open. The regression
-therefore runs the sign-off simulator by default, and takes the other with
-``--simulator``.
+``regs`` run also failed there on every seed, on trees 1.0 and 1.2, while
+the sign-off simulator passed it::
+
+  ERROR: build/eco2/src/tb/dpb_tb.sv:343: APB write in the first cycles after apb_rst_n rose in test mode: done 0, 0 wait cycles
+
+The fault is the bench's. ``check_apb_test_clock`` forks the APB access with
+``join_none`` and pulses ``scan_clk`` in the same time step. The forked
+process starts only once the parent waits, so it sees the bench's APB clock
+either still low or already high, and the standard leaves that order free.
+The team's simulator starts it after the rise, so the access misses the
+first edge and ends one pulse after the check (done 0). The block sets
+``pready`` at the setup edge with no wait cycle in both simulators, and no
+signal of the block was unknown in the traced window. Release 1.2's bench
+patch waits 1 ns after the fork. With it, ``regs`` passed on seeds 1 to 20
+in both simulators, on the 1.0 and 1.2 trees (80 simulations). The bench of
+1.0 keeps the race, since its files are frozen. The regression runs the
+sign-off simulator by default, and takes the other with ``--simulator``.
 
 Not run: seeds beyond 20, other register start states of the simulator
 (sign-off keeps them fixed), and gate-level runs.
