@@ -46,6 +46,14 @@ Results
      - 240
      - none
      -
+   * - 1.2 (``build/eco2/src``), at 6e3438f
+     - 240
+     - none
+     -
+   * - 1.2 (``build/eco2/src``), at 6e3438f, in the team's simulator
+     - 240
+     - none
+     - fill figure 2 to 4 (median 3), write figure 1
 
 Every failure of the 1.1 tree fails on the 1.0 tree as well, at the same
 cycle and with the same figure, so neither comes from the 1.1 ECO. Both
