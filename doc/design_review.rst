@@ -480,3 +480,14 @@ which are recorded under runs/.
        ``mclk`` restart.
      - none
      - open, weakness listed
+   * - IM-18
+     - The ``regs`` run failed on every seed in the team's simulator and
+       passed in the sign-off simulator. The bench forks the APB access of
+       the test-mode reset check and pulses ``scan_clk`` in the same time
+       step, and the order of the two is free.
+     - low
+     - Release 1.2's bench waits 1 ns after the fork. The bench of 1.0 keeps
+       the race.
+     - ``test=regs``; ``make regress`` in both simulators
+     - 1.2: 240 of 240 simulations pass in both simulators
+       (``runs/seed_regression.rst``)
