@@ -8,6 +8,10 @@
 include = "signoff/dpb.limits.toml"
 design = "$build/src/design.json"
 
+# Give every tool six times its base time-out, twice the default. The timing
+# audits of E2 ran past the default's 60 minutes on this machine.
+patience = 6
+
 [vars]
 build = "build/eco2"
 start = "build/eco1"
