@@ -1,6 +1,167 @@
 Malachite-DPB release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the block at commit 7091945, layout E2. It is a functional
+ECO on layout E1 of release 1.1 that makes three changes you can see at the
+ports and registers:
+
+- The DRAM bank XOR follows the block's own burst order: bits 13:10 are
+  XORed with ``{lc[0] ^ lr[0], P, 0, 0}``, where ``P`` is the plane. Every
+  horizontal, vertical and luma-to-chroma step leaves the bank group, and
+  the write-back's step to the next macroblock keeps it only from one column
+  in 32, where the bank inside the group changes.
+- The version byte of ``ID`` is 0x02, so software can tell the third DRAM
+  layout from the part. Release 1.1 shipped its new layout under the ``ID``
+  of 1.0 (0x44504201).
+- Reference responses whose lines are cached go on while an ``mclk`` reset
+  restarts the block, as the specification states. Releases 1.0 and 1.1
+  held them until the restart had completed, which failed the bench's wake
+  check at seeds 3 and 12 of ``reset_mclk``.
+
+.. list-table:: Bank bits of line block (``lr``, ``lc``)
+   :header-rows: 1
+
+   * - Release
+     - XOR on bits 13:10
+     - Bank group, bits 13:12
+     - Bank in the group, bits 11:10
+   * - 1.0
+     - ``{lr[1:0], lc[1:0]}``
+     - ``lc[5:4] ^ lr[1:0]``
+     - ``lc[3:2] ^ lc[1:0]``
+   * - 1.1
+     - ``{lc[1:0], lr[1:0]}``
+     - ``lc[5:4] ^ lc[1:0]``
+     - ``lc[3:2] ^ lr[1:0]``
+   * - 1.2
+     - ``{lc[0] ^ lr[0], P, 0, 0}``
+     - ``{lc[5] ^ lc[0] ^ lr[0], lc[4] ^ P}``
+     - ``lc[3:2]``
+
+E2 is E1 with nine cells added (two plane registers of the miss controller
+with their enable logic, two gates for the ``ID`` bits, one gate for the
+response valid and two buffers beside far drivers) and one removed, every
+other cell in its place, and 70 nets routed again. The sources of 1.0 and
+the patches and ECO script of 1.1 are unchanged. ``make gds`` and ``make
+eco1`` rebuild R7 and E1 byte for byte, and ``make eco2`` builds E2 from E1,
+with ``eco/rtl2.patch`` and ``eco/bench2.patch`` applied to a copy on top
+of the 1.1 patches. "Release 1.2: bank map and ID ECO on layout E1" under
+runs/ gives the edits and the slack before and after.
+
+Sign-off
+~~~~~~~~
+
+Release 1.2 is not signed off. ``make signoff-eco2 SIGNOFF_ARGS=--record``
+in a clean checkout of 6e3438f rebuilt R7 and E1 equal byte for byte to
+the released layouts, built E2, and ran the sign-off and every project
+script. 24 checks passed, among them frozen, goals, slack, electrical,
+bench, DRC, LVS and IR, and every project script passed. The checks
+``sdc``, ``exceptions``, ``constrained`` and ``clocks`` failed, because the
+timing audits behind them ran past the tool's time-out of 60 minutes on
+this machine. The configuration now allows twice that (``patience = 6``).
+The full run with it, and the release run after that, are still to be
+done. The figures below come from the run at 6e3438f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (E2)
+     - Release 1.1 (E1)
+   * - Worst setup, every mode and corner
+     - +40.6 ps
+     - +40.1 ps
+   * - Worst hold, every mode and corner
+     - +12.4 ps
+     - +12.4 ps
+   * - Static IR drop
+     - met, 2 of 2 items
+     - 2.13% (VSS), 2.01% (VDD)
+   * - Frozen against the start layout, ECO size
+     - 7 of 7 against E1; 9 cells added, 1 removed, 0 resized or moved, 70
+       nets rerouted
+     - 6 of 6 against R7; 0 cells changed, 13 nets rerouted
+   * - Mutants caught, all and control
+     - met, 2 of 2 items, 5 survivors
+     - 96.7%, 85.0%
+   * - Coverage, lines and branches
+     - met, 3 of 3 items
+     - 99.7%, 99.7%
+   * - Bench, ``mb_cycles`` and ``hit_cycles``
+     - 229, 8
+     - 229, 8
+   * - Row opens, workload and grouping case
+     - 22%, 14%
+     - 25%, 13%
+   * - Line-block changes that stay in one bank group, writes and fills
+     - 1%, 3%
+     - 76%, 62%
+
+Bank groups in the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the workload run, 1% of the write-back's changes of line block (4 of 385)
+stay in one bank group, and 3% of the fills' (38 of 1,168), against 1% and
+33% in 1.0 and 76% and 62% in 1.1. Two of the four write stays are the steps
+to the next macroblock from column 15 that the map allows, and two are a
+diagonal pair that the scheduler reordered, for which the map has no rule.
+Over seeds 1 to 20 the fill figure lies between 3% and 4%. The bench checks
+every pair of consecutive line blocks of every run against the rules, and
+none breaks them.
+
+Also in this release
+~~~~~~~~~~~~~~~~~~~~
+
+- The grouping case's row-open bound was derived without the scheduler's
+  age rule. The interface specification now states it with its condition
+  (every ten tile writes in a row under 63 ``mclk`` cycles), the case with
+  the memory always ready must meet the condition, and the hazards run
+  plays the case a second time with the memory ready 30% of the time, where
+  the bound is not judged (56 to 64 of 256 rows over seeds 1 to 20).
+- The interface specification states the wake bound of 40 ``pclk`` cycles
+  from a fill to the first beat, with its count of 13.
+- ``make regress`` runs every bench run on seeds 1 to 20 outside CI.
+  Release 1.2 passes all 240 simulations, in the sign-off simulator and in
+  the team's simulator.
+- The bench of 1.2 waits 1 ns after it forks the APB access of the
+  test-mode reset check. Its ``regs`` run had failed in the team's
+  simulator, whose order of the forked access and the clock edge in one
+  time step is the other that the language allows.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make handoff-eco2`` builds the same views as 1.0 from E2, in
+``build/eco2/handoff``. Its abstract equals that of 1.0 byte for byte, and
+its timing models agree with flat timing of the E2 netlist within 1.75 ps
+in every port group ("Hand-off views from R6 and R7" under runs/).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The project's own equivalence proof of E2 (``make eco2-equiv``) ends
+  with no answer after 1,500 s, and after 2,400 s with other hints. The
+  sign-off equivalence check passes.
+- Intra neighbor and deblock responses still pause while an ``mclk`` reset
+  restarts the block, although they need no fill.
+- The grouping case's row-open bound holds only while every ten tile writes
+  of a row issue within 63 ``mclk`` cycles. A change of the scheduler's age
+  rule is left to the next base-layer release.
+- The bench does not model ``tCCD_L``, so the bandwidth that the map gains
+  is not measured.
+- The bench of 1.0 keeps the race of its ``regs`` run in the team's
+  simulator. The bench of 1.2 mends it.
+- Release 1.2 is not signed off until its full run with ``patience = 6``
+  and its release run pass.
+- The limitations of 1.1 that the map does not touch remain: the mutant
+  survivors, the trunk rule that the router does not draw, the APB clock
+  mux's short phase at a ``test_mode`` change, the timing models' port
+  differences, the abstract's obstruction of the whole outline and the DRC
+  judged in windows below M2.
+
 Release 1.1
 -----------
 

@@ -164,8 +164,8 @@ stage did not produce the figure.
      - FF +16.3 (pclk), +18.1 (mclk)
      - 0
      - 0 (router)
-     - -
-     - -
+     - 19,014 (sign-off)
+     - 125,252
 
 Records:
 
