@@ -130,6 +130,15 @@ registers that only the 1.1 map read (``address_row1[1]``,
 netlist and in their chains, since removing them would change the chains for
 no gain; synthesis of the 1.2 RTL drops them.
 
+The project's own proof, ``make eco2-equiv``, ended undecided (exit 2, no
+answer) after its budget of 1,500 s. Runs of 2,400 s with the synthesis
+stages of R7 or of E1 given as hints, and one with the reset inputs named,
+ended undecided as well. No compare point was reported as different. The
+same proof of E1 (``make eco1-equiv``) passes, so the new registers and
+their hand-built enable logic are the likely cause, but this was not traced.
+It stays open, and the sign-off equivalence check, which passes, stands for
+it.
+
 The clock report, the scan enable report, the scan chain check (220 of 220),
 the floorplan check (77 of 77), the SLVT check (3.66%) and the scan shift
 simulation (24 chains) passed when run by hand on the first build of E2,
@@ -156,3 +165,61 @@ ended by then passed: design, size, structure, placement, grid, frozen,
 LVS, crossings, coverage, equivalence, bench, power, macros, parasitics,
 slack and corners. The stage now puts a BUFx6f beside such a driver, and
 E2 was built again (371de6a).
+
+Second sign-off attempt
+-----------------------
+
+``make signoff-eco2 SIGNOFF_ARGS=--record`` in a clean checkout of 6e3438f
+rebuilt R7, E1 and E2 with DEFs and netlists equal byte for byte to those
+of the working builds (R7 DEF MD5 cfd9719e, E1 36a2fd83, E2 4203e43b). The
+sign-off took 3 hours 6 minutes on four jobs and failed four checks, each
+on the same time-out::
+
+  ERROR sdc          0 of 1 items passed, 10679 s
+          error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see build/signoff/dpb_eco2/timing/func/SS/audit.log
+  SIGNOFF FAIL dpb_eco2 (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The timing audits of ``func``, ``shift`` and ``capture`` at SS were each
+stopped after 60 minutes while still writing their findings. Every other
+check passed, among them electrical (19 of 19), slack (57 of 57), goals (10
+of 10), bench (18 of 18), DRC, LVS, IR and mutants. Checks ended 1.3 to 1.6
+times later into the run than in the release 1.1 record run on the earlier
+machine (frozen at 799 s against 514 s, slack at 3,272 s against 2,740 s,
+mutants at 11,162 s against 7,088 s), so the audits crossed the limit on
+speed alone. The configuration now sets ``patience = 6``, which doubles
+every time-out, and nothing else changed.
+
+Third sign-off attempt
+----------------------
+
+``make signoff-eco2 SIGNOFF_ARGS="--record -j 6"`` ran in a clean checkout
+of 7091945, which adds only ``patience = 6`` to the configuration, with its
+build folder linked to that of the second attempt, so make rebuilt nothing.
+The lock was compared this time (the checkout stood beside the locked
+limits), and six jobs were used against four. These checks had passed when
+the run was stopped, unfinished, at 1 hour 55 minutes into the sign-off::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 752 s
+  PASS  equiv        6 of 6 items passed, 1155 s
+  PASS  electrical   19 of 19 items passed, 2538 s
+  PASS  slack        57 of 57 items passed, 2554 s
+  PASS  bench        18 of 18 items passed, 2645 s
+  PASS  ir           2 of 2 items passed, 3455 s
+  PASS  gatesim      24 of 24 items passed, 5228 s
+  PASS  routing      6 of 6 items passed, 5372 s
+  PASS  drc          3 of 3 items passed, 6646 s
+
+Size, placement, structure, grid, design, crossings, LVS, coverage,
+parasitics, corners, macros, power and RTL passed as well. The audit of
+``func`` at SS ended after 70.5 minutes (by the times of its files), past
+the old limit and inside the new one. The audit of ``shift`` at SS had run
+71 minutes and that of ``capture`` 3 minutes when the run was stopped, and
+the mutants check had not ended, so the checks ``sdc``, ``exceptions``,
+``constrained``, ``clocks``, ``mutants`` and ``goals`` and the project
+scripts of this run have no result.
+
+Release 1.2 therefore stays not signed off. In this run the audit of
+``capture`` started only when that of ``func`` had ended, 2 hours 3
+minutes into the sign-off, so the full run at this speed takes over three
+hours, and the release run about as long again.
