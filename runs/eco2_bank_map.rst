@@ -220,6 +220,6 @@ the mutants check had not ended, so the checks ``sdc``, ``exceptions``,
 scripts of this run have no result.
 
 Release 1.2 therefore stays not signed off. In this run the audit of
-``capture`` started only when that of ``func`` had ended, 2 hours 3
+``capture`` started only when that of ``func`` had ended, 1 hour 53
 minutes into the sign-off, so the full run at this speed takes over three
 hours, and the release run about as long again.
