@@ -43,3 +43,26 @@ dpb_eco1,setup_slack_ns,0.040114
 dpb_eco1,synth_cells,104627
 dpb_eco1,timed_endpoints,157306
 dpb_eco1,wire_length_um,1.07778e+06
+dpb_eco2,bench_fill_group_stay_percent,3
+dpb_eco2,bench_grouped_row_open_percent,14
+dpb_eco2,bench_grouped_slow_row_open_percent,25
+dpb_eco2,bench_hit_cycles,8
+dpb_eco2,bench_mb_cycles,229
+dpb_eco2,bench_queue_cycles,131
+dpb_eco2,bench_queue_max_cycles,246
+dpb_eco2,bench_read_row_open_percent,81
+dpb_eco2,bench_write_group_stay_percent,1
+dpb_eco2,bench_write_row_open_percent,22
+dpb_eco2,cell_area_um2,19013.7
+dpb_eco2,core_area_um2,71396.4
+dpb_eco2,die_area_um2,72587.8
+dpb_eco2,excepted_endpoints,18386
+dpb_eco2,exceptions,29
+dpb_eco2,hold_slack_ns,0.012418
+dpb_eco2,max_delays_ns,1.8
+dpb_eco2,period_ns,1
+dpb_eco2,power_mw,118.799
+dpb_eco2,setup_slack_ns,0.040625
+dpb_eco2,synth_cells,105424
+dpb_eco2,timed_endpoints,157318
+dpb_eco2,wire_length_um,1.07864e+06
