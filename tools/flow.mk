@@ -69,7 +69,7 @@ define run_equiv
 	  --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail $(EQUIV_DIR)/ref.log; exit 1; }
 	@python3 -c "$$SCAN_OUT_REMOVAL" $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
-	@cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
+	@cp -r $(or $(EQUIV_HINTS),$(BUILD)/stages) $(EQUIV_DIR)/in/stages
 	@{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: dpb"; echo "verilog_design2_top: dpb"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIBERTY)))]"; \
@@ -79,6 +79,15 @@ define run_equiv
 	  echo "report_json: report.json"; echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
 	@echo "equiv: proving $(EQUIV_NETLIST) against the RTL"
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+endef
+
+# Give the kept registers of a guide the cell names that E2 has. Kept by
+# attribute they come out without the enable in the name, and the proof
+# pairs registers through these names.
+define rename_kept_registers
+	sed -i -E 's/(address_row[12]|product_row|sum_row)(\[[0-9]\])\$$_DFF_P_\t/\1\2$$_DFFE_PP_\t/' $(BUILD)/stages/ladder.txt
+	test "$$(grep -cE '(address_row[12]|product_row|sum_row)\[1\]\$$_DFFE_PP_' $(BUILD)/stages/ladder.txt)" = 4 \
+	  || { echo "equiv: the guide does not keep the four registers of the 1.1 map"; exit 1; }
 endef
 
 # Clock insertion and skew of a routed design at one corner, SS or FF; the
