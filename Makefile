@@ -266,12 +266,32 @@ $(ECO2)/7_eco2_report.txt: $(ECO2)/report.key
 	  | sed 's/^# ECO report of release 1.1$$/# ECO report of release 1.2/' > $@.new && mv $@.new $@
 	cat $@
 
+# Guide of the proof of E2. E2 keeps four registers that only the 1.1 map
+# read (address_row1[1], address_row2[1], product_row[1], sum_row[1]), and
+# synthesis of the 1.2 RTL drops them, so the proof found no partner for them
+# and ended without an answer. The guide is synthesized from a copy of the
+# patched RTL that keeps them. The proof believes nothing in a guide.
+ECO2_HINT = $(ECO2)/equiv_hint
+
+$(ECO2_HINT)/synth.key: $(ECO2_SRC)/design.json FORCE
+	$(call stage_key,$(ECO2_RTL_FILES) eco/equiv2_hint.patch tools/synth.tcl tools/flow.mk)
+
+$(ECO2_HINT)/synth.v: BUILD = $(ECO2_HINT)
+$(ECO2_HINT)/synth.v: $(ECO2_HINT)/synth.key
+	rm -rf $(ECO2_HINT)/rtl $(ECO2_HINT)/stages
+	cp -r $(ECO2_SRC)/rtl $(ECO2_HINT)/rtl
+	patch -s -p1 -d $(ECO2_HINT) < eco/equiv2_hint.patch
+	printf '%s\n' $(patsubst $(ECO2_SRC)/%,$(ECO2_HINT)/%,$(ECO2_RTL_FILES)) > $(ECO2_HINT)/rtl.f
+	$(run_synth)
+	$(rename_kept_registers)
+
 # Equivalence of the ECO's netlist with the patched RTL of 1.2, scan held
-# off. Like eco1-equiv it builds nothing: run make eco2 first.
+# off. It builds only its guide: run make eco2 first.
 eco2-equiv: BUILD = $(ECO2)
 eco2-equiv: RTL_FILES = $(ECO2_RTL_FILES)
 eco2-equiv: EQUIV_NETLIST = $(ECO2)/final.v
-eco2-equiv:
+eco2-equiv: EQUIV_HINTS = $(ECO2_HINT)/stages
+eco2-equiv: $(ECO2_HINT)/synth.v
 	test -f $(ECO2)/final.v && test -d $(ECO2)/stages || { echo "eco2-equiv: run make eco2 first"; exit 1; }
 	$(run_equiv)
 

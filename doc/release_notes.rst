@@ -123,6 +123,9 @@ Also in this release
   the bound is not judged (56 to 64 of 256 rows over seeds 1 to 20).
 - The interface specification states the wake bound of 40 ``pclk`` cycles
   from a fill to the first beat, with its count of 13.
+- ``make eco2-equiv`` proves E2's netlist equal to the patched RTL. Its
+  guide is synthesized from a copy of that RTL which keeps the four
+  registers that only the 1.1 map read, since E2 still holds them.
 - ``make regress`` runs every bench run on seeds 1 to 20 outside CI.
   Release 1.2 passes all 240 simulations, in the sign-off simulator and in
   the team's simulator.
@@ -142,9 +145,6 @@ in every port group ("Hand-off views from R6 and R7" under runs/).
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-- The project's own equivalence proof of E2 (``make eco2-equiv``) ends
-  with no answer after 1,500 s, and after 2,400 s with other hints. The
-  sign-off equivalence check passes.
 - Intra neighbor and deblock responses still pause while an ``mclk`` reset
   restarts the block, although they need no fill.
 - The grouping case's row-open bound holds only while every ten tile writes

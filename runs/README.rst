@@ -189,8 +189,8 @@ Records:
 - ``eco1_bank_map.rst``: run E1, the bank map ECO of release 1.1, its bench
   and its bank-group figures, and its sign-off runs.
 - ``eco2_bank_map.rst``: runs E2a and E2, the bank map and ID ECO of release
-  1.2, why it could not be metal-only, its report, and the failed first
-  sign-off.
+  1.2, why it could not be metal-only, its report, its equivalence proof,
+  and its sign-off runs.
 - ``reset_mclk_wake.rst``: the wake failure of ``reset_mclk`` at seeds 3 and
   12, its cause in ``ref_align`` and the fix in release 1.2.
 - ``grouping_write_ready.rst``: the grouping case with a slow write channel,

@@ -130,14 +130,38 @@ registers that only the 1.1 map read (``address_row1[1]``,
 netlist and in their chains, since removing them would change the chains for
 no gain; synthesis of the 1.2 RTL drops them.
 
-The project's own proof, ``make eco2-equiv``, ended undecided (exit 2, no
-answer) after its budget of 1,500 s. Runs of 2,400 s with the synthesis
-stages of R7 or of E1 given as hints, and one with the reset inputs named,
-ended undecided as well. No compare point was reported as different. The
-same proof of E1 (``make eco1-equiv``) passes, so the new registers and
-their hand-built enable logic are the likely cause, but this was not traced.
-It stays open, and the sign-off equivalence check, which passes, stands for
-it.
+The project's own proof, ``make eco2-equiv``, first ended without an
+answer (exit 2) after its budget of 1,500 s. Runs of 2,400 s with the
+synthesis stages of R7 or of E1 as the guide, and one with the reset inputs
+named, ended the same way. A run of 1,500 s on this build left all
+102,195 compare points undecided, and the checker's own list of the goals
+left open gave the cause. Among the registers without a partner it named
+four of E2: ``address_row1[1]``, ``address_row2[1]``, ``product_row[1]``
+and ``sum_row[1]``. Synthesis of the 1.2 RTL drops them, since only the
+1.1 map read them, so the guide listed them as removed. The guide of E1's
+proof, synthesized from the 1.1 RTL, keeps them, and that proof passes in
+about two minutes.
+
+``make eco2-equiv`` now builds its own guide: the patched RTL, with the
+four registers kept by attribute (``eco/equiv2_hint.patch``), synthesized
+again in ``build/eco2/equiv_hint``. The kept registers come out without
+the enable in their cell names, so the guide's register list is given E2's
+names, and the target fails if the four are not there. The proof believes
+nothing in a guide, and the reference is still the patched RTL as it
+stands. With that guide the proof passed in 2 minutes 52 seconds, guide
+synthesis included (run on the E2 build of 6e3438f, DEF MD5 4203e43b). It
+ended equivalent (exit 0) in the same mode as the proofs of R7 and E1:
+registers free, ``scan_en`` held at 0, clock and reset glitches not looked
+for, and the ten macros compared at their pins.
+
+The target was seen to fail on wrong inputs. On two copies of E2's
+netlist with one new gate changed, the enable gate of ``address_plane1``
+from OAI22 to AOI22 and the gate of ``ID`` bit 1 from OR2 to AND2, the
+proof ended without an answer (exit 2) after 1,500 s each and the target
+failed. It named no difference in that time, so a wrong netlist shows as a
+failed target with no trace to debug from. The guard on the guide failed,
+as it should, on the guide of the unkept synthesis, where the four
+registers are missing, and passed on the kept one.
 
 The clock report, the scan enable report, the scan chain check (220 of 220),
 the floorplan check (77 of 77), the SLVT check (3.66%) and the scan shift

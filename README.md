@@ -84,6 +84,9 @@ Its rows are not in [runs/signoff.csv](runs/signoff.csv), and
   in the sign-off simulator and in the team's simulator, after a race of
   the bench in the `regs` run was mended
   ([runs/seed_regression.rst](runs/seed_regression.rst)).
+- The project's own equivalence proof of E2 (`make eco2-equiv`), which
+  had ended without an answer, passes in three minutes with a guide that
+  keeps the four registers of the 1.1 map that E2 still holds.
 - Hand-off views of each release. E2's abstract equals 1.0's byte for
   byte, and its timing models agree with flat timing within 1.75 ps per port
   group ([runs/handoff_views.rst](runs/handoff_views.rst)).
@@ -94,9 +97,6 @@ Its rows are not in [runs/signoff.csv](runs/signoff.csv), and
   time-out of its timing audits. The configuration now allows twice the
   time (`patience = 6`), and its full run with the release bars after it
   are still to be done.
-- The project's own equivalence proof of E2 (`make eco2-equiv`) ends
-  undecided after 1,500 s, and after 2,400 s with the stages of R7 or E1 as
-  hints. The sign-off equivalence check of E2 passes.
 - The intra and deblock responses still pause while an `mclk` reset
   restarts the block, although they need no fill. No bench run measures
   them across a restart.
