@@ -458,3 +458,10 @@ model). Port by port the largest difference is again -19.56 ps at
   check_timing_model: func slow axi input hold: 271 ports, largest difference -19.56 ps at axi_rdata[187], 258 past 3.0 ps
   check_timing_model: every group within 3.0 ps or 0.1% of its slack
   handoff: the abstract of release 1.2 equals that of release 1.0
+
+``make handoff-eco2`` was run again at 9d25110, on the E2 of the clean
+build at 6e3438f (DEF MD5 4203e43b, the DEF of the signed-off run), and
+took 39 minutes on the sign-off machine. The abstract again equals that of
+R7 byte for byte, every group of the six models again lies within 1.75 ps
+of flat timing (AXI input hold at FF, 17.74 ps flat against 15.99 ps), and
+the largest port difference is again -19.56 ps at ``axi_rdata[187]``.
