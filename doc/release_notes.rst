@@ -4,7 +4,7 @@ Malachite-DPB release notes
 Release 1.2
 -----------
 
-Release 1.2 is the block at commit 7091945, layout E2. It is a functional
+Release 1.2 is the block at commit 2886e4f, layout E2. It is a functional
 ECO on layout E1 of release 1.1 that makes three changes you can see at the
 ports and registers:
 
@@ -54,16 +54,24 @@ runs/ gives the edits and the slack before and after.
 Sign-off
 ~~~~~~~~
 
-Release 1.2 is not signed off. ``make signoff-eco2 SIGNOFF_ARGS=--record``
-in a clean checkout of 6e3438f rebuilt R7 and E1 equal byte for byte to
-the released layouts, built E2, and ran the sign-off and every project
-script. 24 checks passed, among them frozen, goals, slack, electrical,
-bench, DRC, LVS and IR, and every project script passed. The checks
-``sdc``, ``exceptions``, ``constrained`` and ``clocks`` failed, because the
-timing audits behind them ran past the tool's time-out of 60 minutes on
-this machine. The configuration now allows twice that (``patience = 6``).
-The full run with it, and the release run after that, are still to be
-done. The figures below come from the run at 6e3438f.
+``make signoff-eco2 SIGNOFF_ARGS="--record -j 8"`` in a clean checkout of
+9d25110 with an empty build folder rebuilt R7 and E1 equal byte for byte to
+the released layouts, built E2 equal to its earlier builds, and gave
+SIGNOFF PASS with 29 checks passed and none failing, in 2 hours 22 minutes
+of sign-off on eight jobs. Every project script in it passed: the clock
+report at SS and FF, the scan enable report, the floorplan check, the scan
+chain check, the SLVT check, the scan shift simulation, the OCC simulations
+of the RTL, the netlist and the SDF at SS and FF, and the four-state reset
+check. Its figures are the ``dpb_eco2`` rows of ``runs/signoff.csv``,
+committed as 2886e4f. The configuration gives every tool twice the default
+time (``patience = 6``), since the timing audits of E2 take over an hour
+each on the sign-off machine.
+
+The release run, ``signoff run signoff/dpb_eco2.toml --release`` on E2 in
+the same checkout brought to 2886e4f, gave SIGNOFF PASS with 30 checks
+passed and none failing, in 1 hour 50 minutes on eight jobs. The record
+check found each of the 23 figures equal to its row. Nothing is pending.
+Release 1.2 is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -78,17 +86,17 @@ done. The figures below come from the run at 6e3438f.
      - +12.4 ps
      - +12.4 ps
    * - Static IR drop
-     - met, 2 of 2 items
+     - 2.13% (VSS), 2.01% (VDD)
      - 2.13% (VSS), 2.01% (VDD)
    * - Frozen against the start layout, ECO size
      - 7 of 7 against E1; 9 cells added, 1 removed, 0 resized or moved, 70
        nets rerouted
      - 6 of 6 against R7; 0 cells changed, 13 nets rerouted
    * - Mutants caught, all and control
-     - met, 2 of 2 items, 5 survivors
+     - 96.7%, 80.0% (5 survivors)
      - 96.7%, 85.0%
    * - Coverage, lines and branches
-     - met, 3 of 3 items
+     - 99.7%, 99.7%
      - 99.7%, 99.7%
    * - Bench, ``mb_cycles`` and ``hit_cycles``
      - 229, 8
@@ -154,8 +162,6 @@ Known limitations
   is not measured.
 - The bench of 1.0 keeps the race of its ``regs`` run in the team's
   simulator. The bench of 1.2 mends it.
-- Release 1.2 is not signed off until its full run with ``patience = 6``
-  and its release run pass.
 - The limitations of 1.1 that the map does not touch remain: the mutant
   survivors, the trunk rule that the router does not draw, the APB clock
   mux's short phase at a ``test_mode`` change, the timing models' port

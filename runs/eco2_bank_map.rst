@@ -243,7 +243,52 @@ the mutants check had not ended, so the checks ``sdc``, ``exceptions``,
 ``constrained``, ``clocks``, ``mutants`` and ``goals`` and the project
 scripts of this run have no result.
 
-Release 1.2 therefore stays not signed off. In this run the audit of
-``capture`` started only when that of ``func`` had ended, 1 hour 53
-minutes into the sign-off, so the full run at this speed takes over three
-hours, and the release run about as long again.
+In this run the audit of ``capture`` started only when that of ``func``
+had ended, 1 hour 53 minutes into the sign-off, so the full run at this
+speed takes over three hours, and the release run about as long again.
+
+Fourth sign-off attempt
+-----------------------
+
+``make signoff-eco2 SIGNOFF_ARGS="--record -j 8"`` ran in a clean checkout
+of 9d25110 with an empty build folder. Eight jobs let the three timing
+audits run side by side, from 51 to 62 minutes into the sign-off. Make
+rebuilt R7, E1 and E2 with DEFs and netlists equal byte for byte to those
+of the second attempt (R7 DEF MD5 cfd9719e, E1 36a2fd83, E2 4203e43b), and
+the whole target took 3 hours, 2 hours 22 minutes of it in the sign-off::
+
+  PASS  mutants      2 of 2 items passed, 6106 s
+  PASS  exceptions   3 of 3 items passed, 8532 s
+  PASS  clocks       27 of 27 items passed, 8534 s
+  PASS  constrained  26 of 26 items passed, 8543 s
+  PASS  sdc          35 of 35 items passed, 8544 s
+  PASS  goals        10 of 10 items passed, 0 s
+  N/A   record       23 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dpb_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Each timing audit ran 76 to 80 minutes, inside the limit of 120 that
+``patience = 6`` sets. Every project script passed on this E2: the clock
+report (``pclk`` 296.3 to 351.6 ps, skew 55.3 ps at SS), the scan enable
+report (``pclk`` fall at 1,765.1 of 1,978 ps), the floorplan check (77 of
+77), the scan chain check (220 of 220), the SLVT check (3.66%), the scan
+shift simulation (24 chains), the OCC simulations of the RTL, the netlist
+and the SDF at SS and FF, and the four-state reset check. The 23 figures
+are the ``dpb_eco2`` rows of ``runs/signoff.csv`` (2886e4f), equal to
+those of the second attempt where both have them.
+
+Release run
+-----------
+
+The rows were committed as 2886e4f, and the same checkout, brought to that
+commit with its build kept, ran ``signoff run signoff/dpb_eco2.toml -D
+build=build/eco2 -D start=build/eco1 --release -j 8`` with its own output
+folder. It took 1 hour 50 minutes::
+
+  PASS  sdc          35 of 35 items passed, 6609 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS dpb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check found every one of the 23 figures equal to its row, none
+unlisted and none unmeasured. Nothing is pending, and release 1.2 is
+signed off at 2886e4f.

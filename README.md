@@ -20,7 +20,7 @@ ten SRAM macros and 125,000 cells after routing.
 |---|---|---|---|
 | 1.0 | 42034d0 (RTL 78ea456) | R7 | signed off: SIGNOFF PASS in the release run |
 | 1.1 | bf47044 | E1, a metal-only ECO on R7 | signed off: SIGNOFF PASS in the release run |
-| 1.2 | 7091945 | E2, a functional ECO on E1 | not signed off: the full run passed 24 checks and every project script, and its timing audits ran past their time-out |
+| 1.2 | 2886e4f | E2, a functional ECO on E1 | signed off: SIGNOFF PASS in the release run |
 
 Release 1.1 changed the DRAM bank XOR. Its new layout kept the `ID` of 1.0
 (0x44504201), so software cannot tell 1.1 from 1.0 by `ID`. Release 1.2
@@ -28,20 +28,21 @@ changes the bank XOR again, so that the bank group changes at every step of
 the block's own burst order, raises the version byte of `ID` to 0x02, and
 lets reference responses from the cache go on while an `mclk` reset restarts
 the block. The RTL, constraints and scripts of every release stay on main.
-In a clean checkout of 6e3438f, `make gds` rebuilt R7 and `make eco1`
-rebuilt E1 equal byte for byte to the released layouts, and `make eco2`
-built E2 equal to its earlier builds. The release notes are in
-[doc/release_notes.rst](doc/release_notes.rst).
+In a clean checkout of 9d25110, `make signoff-eco2` rebuilt R7 and E1
+equal byte for byte to the released layouts, and E2 equal to its earlier
+builds. See [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results of release 1.2
 
-Figures come from `make signoff-eco2 SIGNOFF_ARGS=--record` in a clean
-checkout of 6e3438f, which rebuilt R7, E1 and E2 and ran every check and
-project script. It ended SIGNOFF FAIL, since the audits behind the checks
-`sdc`, `exceptions`, `constrained` and `clocks` ran past the tool's
-time-out of 60 minutes. Every other check and every project script passed.
-Its rows are not in [runs/signoff.csv](runs/signoff.csv), and
-[runs/eco2_bank_map.rst](runs/eco2_bank_map.rst) has the run.
+Figures come from `make signoff-eco2 SIGNOFF_ARGS="--record -j 8"` in a
+clean checkout of 9d25110 with an empty build folder, which rebuilt R7, E1
+and E2 and ran the sign-off and every project script in 3 hours. It ended
+SIGNOFF PASS with 29 checks passed, every project script passed, and its
+figures are the `dpb_eco2` rows of [runs/signoff.csv](runs/signoff.csv),
+committed as 2886e4f. The release run on that commit,
+`signoff run signoff/dpb_eco2.toml --release`, gave SIGNOFF PASS with 30
+checks passed, and its record check found all 23 figures equal to the rows.
+[runs/eco2_bank_map.rst](runs/eco2_bank_map.rst) has both runs.
 
 | Target | Limit | Measured on E2 |
 |---|---|---|
@@ -54,23 +55,23 @@ Its rows are not in [runs/signoff.csv](runs/signoff.csv), and
 | Outline, keep-out, pin edges | 72,600 um2, the plan's edges | die 340.74 x 213.03 um, 77 of 77 in the floorplan check |
 | Frozen against E1 | ports, pins, order, outline, placement, tree | 7 of 7 items, the removed gate and the two new registers excepted |
 | ECO size | the configuration's goals | 9 cells added, 1 removed, 0 resized or moved, 70 nets rerouted; 10 of 10 goals |
-| Static IR drop | at most 3% per rail | met, 2 of 2 items |
+| Static IR drop | at most 3% per rail | VSS 2.13%, VDD 2.01% |
 | DRC, LVS, equivalence, RTL | pass | DRC 3 of 3, LVS 7 of 7, equivalence 6 of 6, RTL 7 of 7 (20 of 77,388 points by random cycles) |
 | SLVT share | at most 35% | 3.66% (4,584 of 125,252 cells) |
 | Scan chains | at most 1,400 flops, one domain each | 24 chains, 1,091 flops the longest, 220 of 220 items |
 | Scan shift, OCC and four-state reset simulations | pass | all 24 chains flush; OCC on the RTL, the netlist and with SDF at SS and FF; reset check on the patched RTL |
 | Bench and gate-level runs | all pass | 18 of 18 items; gate-level 24 of 24 |
-| Coverage | 90% of lines and branches | met, 3 of 3 items |
-| Mutants | 85% of all, 70% of control | met, 2 of 2 items; 5 survivors, listed under Open |
+| Coverage | 90% of lines and branches | 99.7% and 99.7% |
+| Mutants | 85% of all, 70% of control | 96.7% (29 of 30) and 80% (16 of 20); 5 survivors, listed under Open |
 | `mb_cycles`, `hit_cycles` | at most 240, at most 8 | 229 and 8 |
 | Row opens, workload and grouping case | at most 37.5% and 18.75% | 22% and 14% |
 | Line-block changes in one bank group, writes and fills | at most 1% and 33% | 1% (4 of 385) and 3% (38 of 1,168); 76% and 62% in 1.1 |
 | Power, workload at TT | recorded | 118.8 mW |
-| Constraint audits (`sdc`, `exceptions`, `constrained`, `clocks`) | pass | not decided, time-out |
+| Constraint audits | pass | `sdc` 35 of 35, `exceptions` 3 of 3, `constrained` 26 of 26, `clocks` 27 of 27 |
 
 ## Closed
 
-- Releases 1.0 and 1.1, signed off, with their flows kept on main.
+- Releases 1.0, 1.1 and 1.2, signed off, with their flows kept on main.
 - Release 1.2: the bank map of the block's own burst order, the `ID`
   version and the response fix as a functional ECO on E1 (`make eco2`),
   with nine cells added and every other cell in its place
@@ -84,19 +85,16 @@ Its rows are not in [runs/signoff.csv](runs/signoff.csv), and
   in the sign-off simulator and in the team's simulator, after a race of
   the bench in the `regs` run was mended
   ([runs/seed_regression.rst](runs/seed_regression.rst)).
-- The project's own equivalence proof of E2 (`make eco2-equiv`), which
-  had ended without an answer, passes in three minutes with a guide that
-  keeps the four registers of the 1.1 map that E2 still holds.
+- The project's own equivalence proof of E2 (`make eco2-equiv`) passes in
+  three minutes with a guide that keeps the four registers of the 1.1 map
+  that E2 still holds. On a wrong netlist it fails with no answer, not
+  with a trace.
 - Hand-off views of each release. E2's abstract equals 1.0's byte for
   byte, and its timing models agree with flat timing within 1.75 ps per port
   group ([runs/handoff_views.rst](runs/handoff_views.rst)).
 
 ## Open
 
-- Release 1.2 is not signed off. The full run at 6e3438f failed only on the
-  time-out of its timing audits. The configuration now allows twice the
-  time (`patience = 6`), and its full run with the release bars after it
-  are still to be done.
 - The intra and deblock responses still pause while an `mclk` reset
   restarts the block, although they need no fill. No bench run measures
   them across a restart.
@@ -108,7 +106,7 @@ Its rows are not in [runs/signoff.csv](runs/signoff.csv), and
 - The bench does not model `tCCD_L`, so the bandwidth that the 1.2 map
   gains is not measured. Its address check decodes each burst with its own
   copy of the map, which catches a wrong map only through the data checks.
-- Mutant survivors (5 of those drawn at 6e3438f): the scheduler's
+- Mutant survivors (5 of those drawn at 9d25110): the scheduler's
   `issued[1]` and `stage_keep`, two mutants of the request table's clearing
   of a waiting bit, and `alloc_valid` in the load of `row_base1`. The same
   sites survived on R7 and E1.
