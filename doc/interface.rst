@@ -291,9 +291,10 @@ was accepted on ``rec_`` before it. A slot write or a new picture in a slot
 never stalls or drops a request that was already accepted.
 
 The block caches reference data. A request whose lines are all cached, and
-that finds no older response pending, shows its first beat at most 8
-``pclk`` cycles after it was accepted: accepted at edge ``n``, ``ref_rsp_valid``
-is high after edge ``n + 8`` at the latest. The bench reports the worst such
+that finds no older response pending (that is, every older request's last
+beat has been taken at or before the edge that accepts it), shows its first
+beat at most 8 ``pclk`` cycles after it was accepted: accepted at edge ``n``,
+``ref_rsp_valid`` is high after edge ``n + 8`` at the latest. The bench reports the worst such
 figure as ``hit_cycles``.
 
 A request that needs fills from DRAM is woken when the last of them has been
@@ -378,7 +379,8 @@ The pixel beats are written to the slot's frame in DRAM as whole tiles. The
 first macroblock accepted for a slot other than the previous macroblock's
 slot (and the first after a ``pclk`` reset) invalidates every cached line of
 its slot. A slot is the destination from that macroblock until a macroblock
-for another slot is accepted. Reference requests for the destination slot are
+for another slot is accepted. A request accepted at the edge of that first
+beat counts as a request for the destination. Reference requests for the destination slot are
 not supported while macroblocks are written into it: their data is
 unspecified, because lines cached then are not invalidated by later
 macroblocks of the same picture. The two intra beats update the intra
@@ -433,7 +435,8 @@ The store keeps 960 bits for each of the 256 macroblock columns, as four
 A read request is not accepted while a write is between its first and last
 beat, so a read returns either all four old beats or all four new ones. A read
 accepted at the edge that accepts a write's last beat, or later, returns the
-new data. A column that has not been written since ``pclk_rst_n`` was released
+new data. A read accepted at or before the edge of a write's first beat
+returns the old data. A column that has not been written since ``pclk_rst_n`` was released
 returns unspecified data.
 
 AXI4 master (south, ``mclk``)
@@ -486,7 +489,9 @@ Ordering rules:
   the waiting requests, but the line is not kept in the cache. It sets
   ``IRQ_STATUS.RD_ERR`` and counts in ``RD_ERR_COUNT``. A write response
   other than OKAY sets ``IRQ_STATUS.WR_ERR`` and counts in ``WR_ERR_COUNT``;
-  the tile is not written again.
+  the tile is not written again, unless an ``mclk`` reset writes it again as
+  the Resets section gives (behind an older tile without a B response, or
+  acknowledged in the last 5 ``mclk`` cycles before the reset).
 
 Burst scheduling
 ~~~~~~~~~~~~~~~~
@@ -531,8 +536,9 @@ of a programmed slot. Over the tile writes, and separately over the fills, it
 takes each pair of consecutive bursts, in accepted order, whose line blocks
 (bits 39:8) differ. The workload run prints the share of those pairs whose
 bank group (bits 13:12) is equal, in percent rounded to the nearest integer,
-as ``write_group_stay_percent`` and ``fill_group_stay_percent``. These have no
-bound. Every run checks each such pair against the rule of its release, and
+as ``write_group_stay_percent`` and ``fill_group_stay_percent``. These shares
+are figures of the workload and have no bound. The bound is the rule for each
+pair: every run checks each such pair against the rule of its release, and
 fails on a mismatch. A pair stays in one group exactly when both line blocks
 give the same ``lc[5:4] ^ lr[1:0]`` in release 1.0, or the same
 ``lc[5:4] ^ lc[1:0]`` in release 1.1. The log of each run also counts the
@@ -706,6 +712,15 @@ in its first access cycle, except a ``SLOT_FORMAT`` write while
 below answers with ``pslverr`` high, and a write to it changes nothing.
 ``apb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
 
+AXI error responses reach the APB domain one at a time through a handshake,
+3 ``apb_clk`` cycles each at the rated clocks. An error is counted, and sets
+its ``IRQ_STATUS`` bit, within 4 ``apb_clk`` cycles of its response when no
+earlier error is still being carried. After the last error response the
+counts and ``IRQ_STATUS`` are final within 3n + 1 ``apb_clk`` cycles, where n
+is the number of errors not yet counted at that response, that one included.
+A write of 1 to an ``IRQ_STATUS`` bit in that time can be followed by the bit
+being set again by errors already received.
+
 .. list-table:: Register map
    :header-rows: 1
 
@@ -725,14 +740,17 @@ below answers with ``pslverr`` high, and a write to it changes nothing.
      - RW
      - 0
      - Bit 0 ``FLUSH``: write 1 to invalidate every cached line. Reads 1
-       until the invalidation has reached ``pclk``, then 0.
+       until the invalidation has reached ``pclk``, then 0. Fills in flight
+       then still serve the requests that wait on them but are not kept.
    * - 0x008
      - ``STATUS``
      - RO
      - see fields
      - Bit 0 ``SLOT_BUSY``: a slot write has not reached ``pclk`` yet.
        Bit 1 ``PCLK_READY``: ``pclk`` is out of reset and its slot table is
-       loaded. Bit 2 ``MCLK_READY``: ``mclk`` is out of reset.
+       loaded. Bit 2 ``MCLK_READY``: ``mclk`` is out of reset. Bits 1 and 2
+       come through synchronizers. They follow the state within 3
+       ``apb_clk`` cycles.
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -747,7 +765,8 @@ below answers with ``pslverr`` high, and a write to it changes nothing.
      - ``RD_ERR_COUNT``
      - RO
      - 0
-     - Read responses with an error, saturating at 0xFFFF in bits 15:0.
+     - Fill bursts with an error in any beat, saturating at 0xFFFF in
+       bits 15:0.
    * - 0x018
      - ``WR_ERR_COUNT``
      - RO
@@ -780,11 +799,12 @@ Writes to ``SLOT_LUMA_BASE``, ``SLOT_CHROMA_BASE`` and ``SLOT_PITCH`` are
 held in the APB domain. A write of ``SLOT_FORMAT`` sends the slot's four
 registers to ``pclk`` as one update, and ``STATUS.SLOT_BUSY`` is 1 until it
 has arrived. A second ``SLOT_FORMAT`` write while ``SLOT_BUSY`` is 1 waits:
-its access phase ends only when the first update has arrived. With
-``pclk`` running, an update arrives within one ``apb_clk`` cycle of the
-access phase that wrote it, so a second write issued right after it waits
-at most one cycle. Reserved bits
-read as 0.
+its access phase ends only when the first update has arrived. The update and
+its acknowledge each cross a two-stage synchronizer, and the channel returns
+to idle before it carries the next update. With ``apb_clk`` at 200 MHz and
+``pclk`` at 1.0 GHz, a ``SLOT_FORMAT`` write issued right after another
+therefore waits at most 3 ``apb_clk`` cycles, and each further write of a
+back-to-back series waits at most 5. Reserved bits read as 0.
 
 When a slot update reaches ``pclk``, every cached line of that slot becomes
 invalid for requests accepted from then on, and fills already in flight for
@@ -807,8 +827,10 @@ leaves an AXI transaction half done.
        macroblock being received. Tile writes that are not yet issued on AW
        are dropped; those already issued complete, and so do the tiles that
        are being written again after an ``mclk`` reset, because an older
-       write to the same tile may already have been acknowledged. The slot table is copied
-       again from the APB registers after the reset ends.
+       write to the same tile may already have been acknowledged. The slot
+       table is copied again from the APB registers after the reset ends.
+       The copy takes the registers as they stand, base and pitch writes
+       not yet committed included.
      - Fills issued before the reset still complete on AXI and their data is
        discarded. All ``pclk`` ready outputs stay low until the slot table is
        loaded, the discarded fills have drained and the issued writes have
@@ -816,14 +838,27 @@ leaves an AXI transaction half done.
    * - ``mclk_rst_n``
      - Must be asserted only together with the NoC port's reset. Empties the
        scheduler window and the AXI channels.
-     - No accepted work is lost. Fills that were outstanding and tile writes
-       without a B response are issued again after the reset ends. The
+     - No accepted work is lost. Fills that were outstanding are issued
+       again after the reset ends, and so is every tile that the write-back
+       FIFO still holds. Entries are freed in order after their B response,
+       and the restart starts from the ``pclk`` side's copy of the free
+       pointer, which trails the memory side. So the tiles written again are
+       those without a B response, those acknowledged behind an older tile
+       that still waits for its B, and those whose B response came in the
+       last 5 ``mclk`` cycles before ``mclk_rst_n`` fell, with the same data.
+       The
        ``pclk`` input ports see backpressure meanwhile, and reference
        responses whose lines are cached go on.
    * - ``apb_rst_n``
      - Returns every register to its reset value and clears ``apb_irq``.
      - The ``pclk`` slot table keeps its entries until a new slot write
        arrives.
+
+The two fast resets can overlap. If ``pclk_rst_n`` and ``mclk_rst_n`` are low
+at the same time, the tiles of accepted macroblocks that were still to be
+written are dropped, those to be written again after the ``mclk`` reset
+included, so the frame in DRAM can keep old tiles where those macroblocks
+lay.
 
 No port accepts a transfer while the logic behind it is in reset or flushing:
 every ready and valid output of a domain is low from the assertion of its
@@ -891,5 +926,8 @@ Throughput
 At 4:2:2 and 10 bits, the block stores one macroblock, serves its intra row
 and four deblock beats each way, and fetches its eight bi-predicted 8x8
 references (13 by 13 luma samples and 10 by 9 interleaved chroma samples
-each) within 240 ``pclk`` cycles on cache hits. The bench reports the mean as
-``mb_cycles``.
+each) within 240 ``pclk`` cycles on cache hits. The bound is on cache hits
+alone. The workload run reports the mean cycles a macroblock as
+``mb_cycles``, with the fills of its pan of 14 new lines a macroblock and reads
+answered 8 to 16 ``mclk`` cycles after their AR. That figure belongs to the
+workload and its read latency, and this page gives it no bound.

@@ -319,9 +319,13 @@ by one line column per macroblock. Each direction then needs four new luma
 lines (21 rows over 8-row line blocks) and three new chroma lines (17 rows),
 so 14 lines and 112 fill writes per macroblock. Because of the ``(r + x) mod
 2`` placement these split evenly, 56 into each macro, which leaves 8 idle
-cycles per macroblock in each macro. The workload run measures 229 cycles a
-macroblock (``mb_cycles``, RTL of commit 5804419, 12 window entries) against
-the limit of 240, and 228 with 16 entries. A pan at 8 bits needs fewer reads,
+cycles per macroblock in each macro. The bound of 240 cycles is on cache
+hits. The workload run, with this pan and reads answered 8 to 16 ``mclk``
+cycles after their AR, measures 229 cycles a macroblock (``mb_cycles``, RTL
+of commit 5804419, 12 window entries), and 228 with 16 entries. That figure
+belongs to the workload and its read latency. The sign-off limits also hold
+the workload's mean to 240 cycles, which the bound on cache hits does not
+ask. A pan at 8 bits needs fewer reads,
 since one word holds two rows.
 
 The write-back FIFO holds 32 tiles, two macroblocks at 4:2:2 and 10 bits, so
@@ -462,8 +466,7 @@ What each reset alone does
        dropped, issued writes complete from the FIFO, other unissued work is
        dropped). Tiles that are being written again after an ``mclk`` reset
        must complete as well, because an older write to the same tile may
-       already have been acknowledged. The RTL does not do this yet (see
-       "Malachite-DPB design review", IM-5). The slot table is copied again
+       already have been acknowledged. The slot table is copied again
        from ``apb_regs`` once the APB domain is out of reset.
      - ``pclk`` readys and valids stay low until the drain has ended and the
        slot table is loaded. AXI never sees a burst cut short.
@@ -1139,7 +1142,8 @@ Targets
      - 104,581 at synthesis (78ea456), 103,781 without buffers and ties,
        and 125,244 after routing in R7, within 144,000
    * - Throughput
-     - ``mb_cycles`` at most 240, ``hit_cycles`` at most 8
+     - at most 240 cycles a macroblock on cache hits, ``hit_cycles`` at most
+       8; the sign-off limits also hold the workload's ``mb_cycles`` to 240
      - bench
      - 229 and 8 (full sign-off run on R7)
 

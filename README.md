@@ -63,9 +63,9 @@ checks passed, and its record check found all 23 figures equal to the rows.
 | Bench and gate-level runs | all pass | 18 of 18 items; gate-level 24 of 24 |
 | Coverage | 90% of lines and branches | 99.7% and 99.7% |
 | Mutants | 85% of all, 70% of control | 96.7% (29 of 30) and 80% (16 of 20); 5 survivors, listed under Open |
-| `mb_cycles`, `hit_cycles` | at most 240, at most 8 | 229 and 8 |
+| Cycles a macroblock, `hit_cycles` | at most 240 on cache hits, at most 8; the sign-off limits hold the workload's `mb_cycles` to 240 | `mb_cycles` 229 in the workload (pan of 14 new lines a macroblock, reads answered after 8 to 16 `mclk` cycles), `hit_cycles` 8 |
 | Row opens, workload and grouping case | at most 37.5% and 18.75% | 22% and 14% |
-| Line-block changes in one bank group, writes and fills | at most 1% and 33% | 1% (4 of 385) and 3% (38 of 1,168); 76% and 62% in 1.1 |
+| Line-block changes in one bank group, writes and fills | the map's rule for each pair, in every run | met; workload shares 1% (4 of 385) and 3% (38 of 1,168), within the 1.2 ECO's goals of 1% and 33%; 76% and 62% in 1.1 |
 | Power, workload at TT | recorded | 118.8 mW |
 | Constraint audits | pass | `sdc` 35 of 35, `exceptions` 3 of 3, `constrained` 26 of 26, `clocks` 27 of 27 |
 
