@@ -6,11 +6,12 @@ set -u
 repo=$(cd "$(dirname "$0")/.." && pwd)
 build=""
 rtl_dir=$repo/rtl
+design=$repo/design.json
 seed=1
 
 usage() {
-  echo "usage: tools/xcheck.sh [--build DIR] [--rtl DIR] [--seed N]"
-  echo "The RTL files are those of design.json, taken from DIR when --rtl is given."
+  echo "usage: tools/xcheck.sh [--build DIR] [--rtl DIR] [--design FILE] [--seed N]"
+  echo "The RTL files are those of design.json (or FILE), taken from DIR when --rtl is given."
 }
 
 fail() {
@@ -22,11 +23,12 @@ fail() {
 # Read the arguments
 while [ $# -gt 0 ]; do
   case "$1" in
-    --build|--rtl|--seed)
+    --build|--rtl|--design|--seed)
       [ $# -ge 2 ] || fail "$1 needs a value"
       case "$1" in
         --build) build=$2 ;;
         --rtl) rtl_dir=$(cd "$2" && pwd) || fail "no folder $2" ;;
+        --design) design=$2 ;;
         --seed) seed=$2 ;;
       esac
       shift 2
@@ -49,12 +51,12 @@ fi
 mkdir -p "$build" || fail "cannot make $build"
 
 # List the models, the RTL and the testbench
-rtl_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$repo/design.json") \
-  || fail "cannot read the file list of design.json"
+rtl_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the file list of $design"
 {
   ls "$repo"/tests/models/*.sv "$repo"/model/macros/*.sv
   for file in $rtl_files; do
-    echo "$rtl_dir/${file#rtl/}"
+    echo "$rtl_dir/${file##*rtl/}"
   done
   echo "$repo/tests/xcheck/xcheck_tb.sv"
 } > "$build/files.f"
