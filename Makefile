@@ -295,6 +295,47 @@ eco2-equiv: $(ECO2_HINT)/synth.v
 	test -f $(ECO2)/final.v && test -d $(ECO2)/stages || { echo "eco2-equiv: run make eco2 first"; exit 1; }
 	$(run_equiv)
 
+# Release 1.3: the repair of the RTL of 1.2, laid out anew as R8 by the flow
+# of release 1.0 in its own folder. The sources are a copy with the patches
+# of 1.1, 1.2 and 1.3 applied.
+R8 ?= build/r8
+R8_PATCHES = $(ECO2_PATCHES) eco/rtl3.patch eco/bench3.patch
+R8_SRC = $(R8)/src
+R8_SOURCES = $(R8_PATCHES) scripts/eco_copy.py design.json $(sort $(shell find rtl model tb tests -type f))
+R8_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("$(R8_SRC)/design.json"))["files"]))')
+
+.PHONY: r8 r8-src r8-place r8-equiv signoff-r8 handoff-r8 scan-en-r8
+
+r8-src: $(R8_SRC)/design.json
+
+$(R8)/src.key: FORCE
+	$(call stage_key,$(R8_SOURCES))
+
+$(R8_SRC)/design.json: $(R8)/src.key
+	python3 scripts/eco_copy.py --out $(R8_SRC) $(R8_PATCHES)
+
+# Every stage of the flow, on the patched RTL
+r8: $(R8_SRC)/design.json
+	$(MAKE) gds BUILD=$(R8) RTL_FILES="$(R8_FILES)"
+
+r8-place: $(R8_SRC)/design.json
+	$(MAKE) place BUILD=$(R8) RTL_FILES="$(R8_FILES)"
+
+# Equivalence of the placed netlist of R8 with the patched RTL
+r8-equiv: $(R8_SRC)/design.json
+	$(MAKE) equiv BUILD=$(R8) RTL_FILES="$(R8_FILES)"
+
+# Sign-off of R8 with the project's own checks, the four-state check on the
+# patched RTL
+signoff-r8: r8
+	$(call run_signoff,signoff/dpb_r8.toml,$(R8),,--rtl $(R8_SRC)/rtl --design $(R8_SRC)/design.json)
+
+scan-en-r8: r8
+	$(call scan_en_report,$(R8))
+
+handoff-r8: r8
+	$(call run_handoff,$(R8))
+
 # Every bench run on seeds 1 to SEEDS of one source tree, outside CI. TREE
 # names the tree's design.json, for example $(ECO2_SRC)/design.json after
 # make eco2-src.

@@ -85,7 +85,9 @@ Pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.096 um or more.
 North and south pins are on M5, west pins on M4. The east edge has no pin.
 Positions are pin centres in run R7 (``final.def``), x from the die's west
 edge and y from its south edge. Every north and AXI port is registered next to
-its pin with no logic in between.
+its pin. From release 1.3 on, the only logic between a register and its pin
+is an AND gate on each ready and valid output, which holds the output low
+while its domain is in reset.
 
 .. list-table:: North edge, ``pclk``, M5, 1,449 pins
    :header-rows: 1
@@ -390,7 +392,9 @@ your own route from the PLL to the block's pin.
 
 The three reset pins are asynchronous inputs. The block bounds them
 internally to 1.0 ns up to their synchronizers, and needs no budget from
-you.
+you. From release 1.3 on, each reset pin also takes the ready and valid
+outputs of its domain low through its synchronizer without a clock edge,
+within the same 1.0 ns bound.
 
 Resets
 ------
@@ -404,8 +408,11 @@ interface", section "Resets".
 
 - Assert ``mclk_rst_n`` only together with the reset of the NoC port that
   the AXI master connects to.
-- No port accepts a transfer while the logic behind it is in reset, so keep
-  driving valid as usual and wait for ready.
+- No port accepts a transfer while the logic behind it is in reset. From
+  release 1.3 on, every ready and valid output goes low as soon as its
+  domain's reset pin falls, so a transfer that you offer at the first clock
+  edge after the fall is not taken. Keep driving valid as usual and wait for
+  ready.
 - After ``pclk_rst_n`` the pixel side copies the slot table from the APB
   registers, so its ready outputs stay low until ``apb_rst_n`` has been
   released, the memory side has drained and answered the restart handshake,

@@ -282,13 +282,18 @@ same component at the picture border. Rows are clamped to 0 and ``H - 1``,
 where ``H`` is the plane's height in rows. Luma columns are clamped to 0 and
 ``W - 1``, where ``W = 16 * WIDTH_MBS``. In chroma, a column left of the
 picture takes column 0 if it is even (Cb) and column 1 if it is odd (Cr), and
-a column right of it takes ``W - 2`` or ``W - 1`` likewise.
+a column right of it takes ``W - 2`` or ``W - 1`` likewise. The positions
+``x + i`` and ``y + j`` are formed without wrap-around, so a column or row
+past 16383 takes the last column or row of the plane.
 
 A request returns the frame that its slot held when the request was accepted:
 the slot table entry as updated by every slot write that reached ``pclk``
 before that edge, and every macroblock written into the slot whose last beat
-was accepted on ``rec_`` before it. A slot write or a new picture in a slot
-never stalls or drops a request that was already accepted.
+was accepted on ``rec_`` before it. A macroblock whose first beat is accepted
+after that edge does not change what the request returns, also where the
+request fetches its lines from DRAM after the macroblock. A slot write or a
+new picture in a slot never stalls or drops a request that was already
+accepted.
 
 The block caches reference data. A request whose lines are all cached, and
 that finds no older response pending (that is, every older request's last
@@ -388,7 +393,13 @@ neighbor store at column ``rec_mb_x``.
 
 A write that has been accepted is never overtaken by a later reference fill
 of the same line block: a fill requested after a macroblock's last beat was
-accepted reads the new data.
+accepted reads the new data. A tile write in turn waits for the requests
+accepted before its macroblock. It is issued only when every such request
+for the macroblock's slot has been looked up (for any slot, if a slot write
+has reached ``pclk`` since that request was accepted), and every fill of its
+line block for such a request has returned. While such a request waits, for
+example behind responses that ``ref_rsp_ready`` holds back, ``rec_ready``
+falls once the write-back FIFO holds 32 tiles.
 
 Intra neighbor read (north, ``pclk``)
 -------------------------------------
@@ -477,6 +488,10 @@ The ports are ``axi_awvalid``, ``axi_awready``, ``axi_awid[4:0]``,
 
 Ordering rules:
 
+- A tile write to a line block is issued only after every fill of that line
+  block for a reference request accepted before the tile's macroblock has
+  received its last R beat, whether the fill was issued before the
+  macroblock arrived or after it.
 - A read of a line block is issued only after the AW of every tile write to
   that line block that was accepted earlier has been issued and its B
   response received. Reads and writes of different line blocks may leave in
@@ -808,7 +823,9 @@ back-to-back series waits at most 5. Reserved bits read as 0.
 
 When a slot update reaches ``pclk``, every cached line of that slot becomes
 invalid for requests accepted from then on, and fills already in flight for
-that slot still serve the requests that wait on them but are not kept.
+that slot still serve the requests that wait on them but are not kept. A
+request accepted before the update completes with the entry it was accepted
+with, and fetches each of its lines at most once more.
 
 Resets
 ------
@@ -830,7 +847,9 @@ leaves an AXI transaction half done.
        write to the same tile may already have been acknowledged. The slot
        table is copied again from the APB registers after the reset ends.
        The copy takes the registers as they stand, base and pitch writes
-       not yet committed included.
+       not yet committed included. A ``pclk`` reset that cuts a copy short,
+       or comes at any time after the ready outputs rose, starts the copy
+       again from slot 0.
      - Fills issued before the reset still complete on AXI and their data is
        discarded. All ``pclk`` ready outputs stay low until the slot table is
        loaded, the discarded fills have drained and the issued writes have
@@ -862,8 +881,15 @@ lay.
 
 No port accepts a transfer while the logic behind it is in reset or flushing:
 every ready and valid output of a domain is low from the assertion of its
-reset until the domain can take the transfer. A transfer offered at the first
-rising edge after that is accepted normally.
+reset until the domain can take the transfer. Each of these outputs goes low
+as soon as its reset pin falls, without waiting for a clock edge, so no
+transfer is taken at the first edge after the fall. They are
+``ref_req_ready``, ``ref_rsp_valid``, ``rec_ready``, ``ngb_req_ready``,
+``ngb_rsp_valid``, ``dbk_wr_ready``, ``dbk_rd_ready`` and ``dbk_rsp_valid``
+for ``pclk_rst_n``, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``,
+``axi_rready`` and ``axi_bready`` for ``mclk_rst_n``, and ``apb_pready`` for
+``apb_rst_n``. A transfer offered at the first rising edge after that is
+accepted normally.
 
 Test mode
 ---------
@@ -878,7 +904,8 @@ effect of each clock edge can be seen at the ports.
 
    * - Condition
      - What the ports show
-   * - ``test_mode`` 1, ``scan_en`` 0, no fall of ``scan_en``
+   * - ``test_mode`` 1, ``scan_en`` 0, no fall of ``scan_en``, reset pins
+       high
      - The ``pclk`` and ``mclk`` domains get no clock edge. Every output of
        the north ports and of AXI holds its value, whatever ``pclk`` and
        ``mclk`` do, and their inputs are not sampled.
@@ -902,10 +929,12 @@ of ``test_mode`` and that falling edge never reaches the domain. Change
 APB clock switch is a static mux.
 
 In test mode the reset synchronizers are bypassed, and each reset pin drives
-the synchronous resets of its domain. A domain resets at the first edge that
-it gets with its pin low, so every ready and valid output of the north ports
-is low after a capture with ``pclk_rst_n`` low, and every AXI valid and ready
-output is low after a capture with ``mclk_rst_n`` low. A domain is out of
+the synchronous resets of its domain. While a reset pin is low, the ready and
+valid outputs of its domain are low without a clock edge, and the domain's
+registers reset at the first edge that it gets with the pin low. Every ready
+and valid output of the north ports therefore stays low after a capture with
+``pclk_rst_n`` low, and every AXI valid and ready output after a capture with
+``mclk_rst_n`` low. A domain is out of
 reset at the first edge after its pin rises, with no synchronizer delay. An
 APB access whose setup edge is the first ``scan_clk`` edge after
 ``apb_rst_n`` rises therefore completes in its first access cycle. The OCCs
