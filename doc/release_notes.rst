@@ -71,7 +71,11 @@ The release run, ``signoff run signoff/dpb_eco2.toml --release`` on E2 in
 the same checkout brought to 2886e4f, gave SIGNOFF PASS with 30 checks
 passed and none failing, in 1 hour 50 minutes on eight jobs. The record
 check found each of the 23 figures equal to its row. Nothing is pending.
-Release 1.2 is signed off.
+Release 1.2 is signed off. Its RTL check, like those of 1.0 and 1.1, waived the burst
+scheduler's address, dependence, row-hit and update registers and the AXI
+address registers, on the false reason that address bits 39:34 are
+constant, so sign-off does not prove that address path and the
+read-after-write order of these releases equal to the RTL.
 
 .. list-table::
    :header-rows: 1

@@ -21,6 +21,7 @@ ten SRAM macros and 125,000 cells after routing.
 | 1.0 | 42034d0 (RTL 78ea456) | R7 | signed off: SIGNOFF PASS in the release run |
 | 1.1 | bf47044 | E1, a metal-only ECO on R7 | signed off: SIGNOFF PASS in the release run |
 | 1.2 | 2886e4f | E2, a functional ECO on E1 | signed off: SIGNOFF PASS in the release run |
+| 1.3 | not yet released (sources at 3660306) | R8, a new layout run of the repaired RTL (`make r8`) | not signed off: the full sign-off of R8 has not been run |
 
 Release 1.1 changed the DRAM bank XOR. Its new layout kept the `ID` of 1.0
 (0x44504201), so software cannot tell 1.1 from 1.0 by `ID`. Release 1.2
@@ -94,6 +95,31 @@ checks passed, and its record check found all 23 figures equal to the rows.
   group ([runs/handoff_views.rst](runs/handoff_views.rst)).
 
 ## Open
+
+- Release 1.3 (`eco/rtl3.patch`, `eco/bench3.patch`, `make r8`,
+  `signoff/dpb_r8.toml`) repairs six faults of 1.2: ready and valid
+  outputs high at the first edge after a reset pin falls, tile writes
+  overtaking fills of requests accepted before their macroblock, positions
+  past 16383 wrapping, whole lookup groups retried after a slot update,
+  in-flight fills whose lines were reused after an invalidation, and a
+  `pclk` reset late in the table copy leaving the table empty. Each of the
+  six tests fails alone on the RTL of 1.2 and passes on the repair (seed 1).
+  On R8 (flow report: `pclk` setup +29.9 ps at SS, hold met) these sign-off
+  checks passed with `--only`: lock, design, bench (18 of 18), coverage,
+  mutants, size, structure, equivalence, crossings and RTL. The full
+  sign-off, the release run and the hand-off views of R8 have not been run,
+  so 1.3 is not signed off. R8's pins keep their edges and groups, but 1,918
+  pin positions differ from R7's, so the pin tables of the integration guide
+  are still those of R7.
+- The RTL check of releases 1.0, 1.1 and 1.2 waived the burst scheduler's
+  `addr`, `depend`, `hit` and `update_` registers and the AXI master's
+  `axi_araddr` and `axi_awaddr` (`[[retimed]]`, "Constant address bits").
+  Its reason is false: address bits 39:34 are not constant. The 562
+  registers differed because the scheduler's unpacked `addr` array was read
+  as a memory whose bits the check numbered from 0, so it paired netlist bit
+  k with RTL bit k - 6. Sign-off of those releases therefore does not prove
+  their DRAM address path and read-after-write order equal to the RTL. The
+  configuration of 1.3 has no such entry, and its RTL check passes on R8.
 
 - The intra and deblock responses still pause while an `mclk` reset
   restarts the block, although they need no fill. No bench run measures
