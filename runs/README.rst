@@ -167,6 +167,18 @@ stage did not produce the figure.
      - 19,014 (sign-off)
      - 125,252
 
+   * - R8
+     - 3660306 (patched copy of 1.3, the RTL repair of 1.2)
+     - new layout run with the flow of R7, routed, ECO, extracted
+     - SS +29.9 / +119.2 / +642.5; FF +240.9 / +333.6 / +721.8 (flow's
+       ECO report, func round)
+     - 0
+     - FF +14.7 (pclk), +16.3 (mclk)
+     - -
+     - -
+     - -
+     - -
+
 Records:
 
 - ``trial_netlist.rst``: runs P1 to P3, the size of the first synthesis and
@@ -197,3 +209,6 @@ Records:
   the scheduler's age rule, and the corrected bound.
 - ``seed_regression.rst``: every bench run on seeds 1 to 20 of releases 1.0,
   1.1 and 1.2, and the spread of the workload figures.
+- ``r8_repair.rst``: run R8, the RTL repair of release 1.2 laid out anew,
+  the tests of the six faults, and the RTL check without the waiver of the
+  scheduler's address registers.
