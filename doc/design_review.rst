@@ -491,3 +491,94 @@ which are recorded under runs/.
      - ``test=regs``; ``make regress`` in both simulators
      - 1.2: 240 of 240 simulations pass in both simulators
        (``runs/seed_regression.rst``)
+   * - IM-19
+     - A reset pin falls between two edges of its clock while transfers are
+       offered. At the next edge ``rec_ready``, ``ngb_req_ready``,
+       ``dbk_wr_ready``, ``dbk_rd_ready`` (``pclk``), ``axi_rready`` and
+       ``axi_bready`` (``mclk``) and ``apb_pready`` (``apb_clk``) are still
+       1, so the transfer is taken while the registers behind the port
+       take their reset. The port registers were reset synchronously from
+       the synchronizer's output.
+     - high
+     - Release 1.3: each of the 14 ready and valid outputs is the port
+       register ANDed with its domain's synchronized reset, which falls
+       with the pin.
+     - ``test=reset_apb`` (its second test, ``reset_edge``)
+     - 1.2: fails (readies high at ``pclk`` edge 1 with the pin low). 1.3:
+       pass (``runs/r8_repair.rst``)
+   * - IM-20
+     - A request accepted before the first macroblock of a new picture in
+       its slot returns that macroblock's samples when the memory performs
+       a tile write before an older read of the same line block, or when
+       the request reaches the tags after the macroblock's writes. Tile
+       writes were ordered only after older writes, and a fill took its
+       order from the tile count when its miss was found.
+     - high
+     - Release 1.3: a fill carries the tile count at its request's
+       acceptance, and the new ``write_order`` unit holds a tile's
+       publication to the write-back until every older request's lookup and
+       fill of that line block is done.
+     - ``test=hazards`` (its second test, ``write_after_fill``, memory in
+       writes-first mode)
+     - 1.2: fails (tile AW while the AR of its line block waits for R).
+       1.3: pass
+   * - IM-21
+     - A request with x = 16369 and width 16, or y = 16377 and height 17,
+       wraps its last column or row to the negative side and clamps it to
+       column or row 0, and the count of line rows to fetch wraps.
+     - medium
+     - Release 1.3: position sums in ``ref_front`` are 16 bits wide.
+     - ``test=edges`` (its second test, ``wide_position``)
+     - 1.2: fails (fill of a line block that no request needs). 1.3: pass
+   * - IM-22
+     - A slot update commits slot A again while a request for A waits
+       behind held responses. Its lookup group was retried whole until all
+       four lookups hit in one pass, and lines whose stale fill had been
+       written missed again, so one line block was fetched again and again
+       and the request never completed.
+     - high
+     - Release 1.3: ``ref_front`` retries only the lookups that missed, so
+       each line of the request is fetched at most once more after a slot
+       update.
+     - ``test=slot_reprogram`` (its second test, ``slot_rewrite``)
+     - 1.2: fails (a line block fetched 3 times). 1.3: pass
+   * - IM-23
+     - ``CTRL.FLUSH`` while requests wait behind held responses: the
+       invalidation cleared the pending state of lines whose fills were in
+       flight, the victim choice gave such a line to a new line block, and
+       the older fill's data landed in it. The owner test of an
+       invalidation read the old tag of a line allocated in the same cycle.
+     - high
+     - Release 1.3: a line whose fill is in flight stays out of the victim
+       choice through any invalidation, a fill installs a valid line only
+       while its line is still pending, and the owner test takes the new
+       tag in the allocation cycle.
+     - ``test=collisions`` (its second test, ``flush_pending``)
+     - 1.2: fails (reference data mismatch). 1.3: pass. The owner-test
+       fix and a case without a flush are not shown failing on 1.2
+   * - IM-24
+     - A second ``pclk`` reset near the end of the slot table copy, or just
+       after the readies rose: the pixel side took the copy's last
+       transfer again after its reset, marked the table loaded with the
+       other entries at their reset value, and raised its readies 11.6 ns
+       after the release, against a copy of 555.6 ns.
+     - high
+     - Release 1.3: the slot table's acknowledge resets to 1, so nothing is
+       taken until the request has been seen low, and the restart
+       handshake ignores an acknowledge, or a low request, from before a
+       ``pclk`` reset.
+     - ``test=reset_pclk`` (its second test, ``reset_copy``)
+     - 1.2: fails. 1.3: pass
+   * - IM-25
+     - The RTL check of sign-off waived the burst scheduler's ``addr``,
+       ``depend``, ``hit`` and ``update_`` registers and the AXI address
+       registers of 1.0 to 1.2 on the false reason that address bits 39:34
+       are constant. Without the waiver, 562 registers differ on R7: the
+       scheduler's unpacked ``addr`` array was read as a memory whose bits
+       the check numbers from 0.
+     - high
+     - Release 1.3: the array is packed, and its configuration has no
+       waiver.
+     - sign-off RTL check
+     - R7 without the waiver: fails, 562 registers. R8: passes, 7 of 7
+       (``runs/r8_repair.rst``)
