@@ -304,7 +304,7 @@ R8_SRC = $(R8)/src
 R8_SOURCES = $(R8_PATCHES) scripts/eco_copy.py design.json $(sort $(shell find rtl model tb tests -type f))
 R8_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("$(R8_SRC)/design.json"))["files"]))')
 
-.PHONY: r8 r8-src r8-place r8-equiv signoff-r8 handoff-r8 scan-en-r8
+.PHONY: r8 r8-src r8-place r8-check r8-equiv signoff-r8 handoff-r8 scan-en-r8
 
 r8-src: $(R8_SRC)/design.json
 
@@ -320,6 +320,10 @@ r8: $(R8_SRC)/design.json
 
 r8-place: $(R8_SRC)/design.json
 	$(MAKE) place BUILD=$(R8) RTL_FILES="$(R8_FILES)"
+
+# The floorplan and scan check of the placed R8
+r8-check: $(R8_SRC)/design.json
+	$(MAKE) check BUILD=$(R8) RTL_FILES="$(R8_FILES)"
 
 # Equivalence of the placed netlist of R8 with the patched RTL
 r8-equiv: $(R8_SRC)/design.json

@@ -150,7 +150,7 @@ checks passed, and its record check found all 23 figures equal to the rows.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants of 1.0, and of lock, design and bench of 1.2's patched copy, beside synthesis, placement, equivalence, the early sign-off and the floorplan and scan checks |
+| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants of 1.3's patched copy, and of lock, design and bench of 1.2's, beside synthesis, placement, equivalence, the early sign-off and the floorplan check of R8; then synthesis and placement of 1.0's RTL |
 | `make gds` | the flow of 1.0 to R7 (`make synth`, `floorplan`, `place`, `cts`, `route`, `eco` for single stages) |
 | `make eco1`, `make eco2` | the ECO of 1.1 on R7 in `build/eco1`, and of 1.2 on E1 in `build/eco2` |
 | `make eco2-report`, `make eco2-equiv` | the ECO report of 1.2 (cells, nets, slack before and after), and the equivalence of E2's netlist with the patched RTL |
