@@ -397,7 +397,9 @@ accepted reads the new data. A tile write in turn waits for the requests
 accepted before its macroblock. It is issued only when every such request
 for the macroblock's slot has been looked up (for any slot, if a slot write
 has reached ``pclk`` since that request was accepted), and every fill of its
-line block for such a request has returned. While such a request waits, for
+line block for such a request has returned. Requests for other slots hold
+no tile write, unless a slot write has reached ``pclk`` since they were
+accepted. While such a request waits, for
 example behind responses that ``ref_rsp_ready`` holds back, ``rec_ready``
 falls once the write-back FIFO holds 32 tiles.
 
