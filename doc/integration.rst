@@ -11,9 +11,14 @@ specification", section "Floorplan". The test sequences are in
 "Malachite-DPB OCC programming".
 
 Every figure below names the layout run that produced it. Run R7 is the
-signed-off layout: the full sign-off run on a clean checkout of commit
-caff26e, which rebuilt R7 exactly, gave SIGNOFF PASS, and its figures are
-the sign-off figures on this page.
+layout of release 1.0, which releases 1.1 and 1.2 change by ECO without
+moving a pin: the full sign-off run on a clean checkout of commit caff26e,
+which rebuilt R7 exactly, gave SIGNOFF PASS, and its figures are the
+sign-off figures of the sections up to "Release 1.1". Release 1.3 is a new
+layout run, R8, with the same outline, keep-out, supply pins and PLL clock
+pins but new pin positions within the same edge groups, and its own clock
+insertion and drop. The section "Release 1.3" gives R8's figures, which
+replace R7's for that release.
 
 Outline
 -------
@@ -565,6 +570,201 @@ group taken from address bits 13:12 and the bank inside the group from bits
 11:10, as 1.1 does. Slot bases and pitches are programmed as before. The
 luma and chroma planes of a slot must not share a 16 KB unit, which every
 earlier release needed as well.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the DRAM map and ``ID`` of 1.2 and repairs six faults of
+its RTL. What you see at the ports:
+
+- Every ready and valid output goes low as soon as its domain's reset pin
+  falls (see "Resets"), through one AND gate between the port register and
+  the pin.
+- A tile write waits for the reference requests of its slot accepted before
+  its macroblock, and for their fills of its line block. While such a
+  request waits behind responses that ``ref_rsp_ready`` holds back,
+  ``rec_ready`` falls once the write-back FIFO holds 32 tiles.
+- Positions past 16383 take the border sample, and a ``pclk`` reset at any
+  point of the slot table copy starts a new copy before the readies rise.
+
+The rules are in "Malachite-DPB interface", and the faults in the release
+notes. Slot bases, pitches and the LPDDR5 controller's bank-group mode are
+as for 1.2.
+
+Its layout R8 is a new run of the flow of R7 on the patched RTL, with the
+same floorplan. The outline, the keep-out, the supply pins (16 VDD and 16
+VSS stripes on M7 at the positions given under "Power") and the PLL clock
+pins (``pclk`` at x = 291.852 um, ``mclk`` at 291.756 um) are those of R7,
+and the floorplan check passed 77 of 77 items on R8. Every pin keeps its
+edge and layer, but 1,918 of them lie at other positions along the edge,
+so your floorplan's pin access and the abstract must be those of R8. The
+group spans of R8 (``scripts/pin_groups.py`` on R8's ``final.def``):
+
+.. list-table:: Pin groups of run R8
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins (in / out)
+     - Span along the edge (um)
+   * - North, M5
+     - Reference request
+     - 65 / 1
+     - x 2.028 to 79.308
+   * - North, M5
+     - Reference response
+     - 1 / 266
+     - x 18.924 to 74.892
+   * - North, M5
+     - Intra neighbor response
+     - 1 / 321
+     - x 104.172 to 156.492
+   * - North, M5
+     - Intra neighbor request
+     - 9 / 1
+     - x 151.020 to 152.460
+   * - North, M5
+     - Reconstructed macroblocks
+     - 279 / 1
+     - x 156.588 to 221.580
+   * - North, M5
+     - Deblock read response
+     - 1 / 242
+     - x 221.676 to 244.908
+   * - North, M5
+     - Deblock write
+     - 250 / 1
+     - x 258.444 to 283.404
+   * - North, M5
+     - Deblock read request
+     - 9 / 1
+     - x 262.188 to 263.916
+   * - South, M5
+     - R
+     - 260 / 1
+     - x 17.772 to 100.428
+   * - South, M5
+     - W
+     - 1 / 258
+     - x 56.556 to 133.548
+   * - South, M5
+     - AW
+     - 1 / 46
+     - x 144.012 to 222.156
+   * - South, M5
+     - B
+     - 8 / 1
+     - x 196.812 to 199.020
+   * - South, M5
+     - AR
+     - 1 / 41
+     - x 141.516 to 221.292
+   * - South, M5
+     - Fixed fields
+     - 0 / 63
+     - x 37.932 to 127.404
+   * - South, M5
+     - Read ID
+     - 5 / 0
+     - x 2.028 to 289.644
+   * - West, M4
+     - APB
+     - 47 / 35
+     - y 150.156 to 210.252
+   * - West, M4
+     - APB clock and reset
+     - 2 / 0
+     - ``apb_clk`` y 149.964, ``apb_rst_n`` y 153.900
+   * - West, M4
+     - Pixel reset
+     - 1 / 0
+     - y 150.060
+   * - West, M4
+     - Scan inputs
+     - 24 / 0
+     - y 2.028 to 65.100
+   * - West, M4
+     - Scan outputs
+     - 0 / 24
+     - y 42.924 to 46.284
+   * - West, M4
+     - Test controls and clock
+     - 3 / 0
+     - ``scan_en`` y 58.860, ``test_mode`` 65.772, ``scan_clk`` 65.868
+   * - West, M4
+     - Memory reset
+     - 1 / 0
+     - y 60.684
+
+The north groups still follow one another from west to east in the order
+``ref_``, ``ngb_``, ``rec_``, ``dbk_``, all AXI pins lie between 2.0 and
+289.7 um, and the macro row still closes the west edge from 65.904 to
+149.904 um.
+
+.. list-table:: Insertion delay from the pin, run R8 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest, clock report
+     - Latest, clock report
+     - Rising edge, flow report
+     - Mean at the port registers
+   * - ``pclk``
+     - SS
+     - 297.1
+     - 349.1
+     - 302.9 to 333.1
+     - 318.5
+   * - ``pclk``
+     - FF
+     - 194.4
+     - 232.7
+     - 198.8 to 221.5
+     - 212.3
+   * - ``mclk``
+     - SS
+     - 241.4
+     - 281.6
+     - 247.8 to 268.8
+     - 264.4
+   * - ``mclk``
+     - FF
+     - 161.7
+     - 182.2
+     - 165.4 to 176.7
+     - 176.1
+   * - ``apb_clk``
+     - SS
+     -
+     -
+     -
+     - 241.0
+   * - ``apb_clk``
+     - FF
+     -
+     -
+     -
+     - 162.1
+
+The first four columns come from the same reports as for R7. The last
+column is the mean arrival at the port registers in the ``func`` mode as
+sign-off's clock check reports it, on which the port budgets count. The
+clock report gives 52.0 ps of skew on ``pclk`` and 40.2 ps on ``mclk`` at
+SS, and 38.2 ps and 20.5 ps at FF. The sign-off IR check measured VDD 2.20%
+(15.4 mV) and VSS 2.13% (14.9 mV) with the macro loads given under "Power".
+The port budgets are those of "Port budgets".
+
+``make handoff-r8`` builds the views of R8 into ``build/r8/handoff``.
+Its abstract matches R8's routed layout and replaces that of 1.2. Its
+timing models read less slack than flat timing of the netlist in 9 of 64
+port groups, by up to 15.6 ps (AXI input hold at SS), and at single ports
+by up to 19.7 ps; they never read more than 0.8 ps more. The timer that
+writes the models shortens the delay of a cell whose inputs on one net
+switch together, and the flat timer does not ("Run R8: the RTL repair of
+release 1.2" under runs/). Where that margin matters, time the chip flat
+with the block's netlist and SPEF. Replace the netlist, SPEF, GDS, abstract and models of 1.2
+with those of 1.3, and take the pin positions from the new abstract.
 
 What the views do not cover
 ---------------------------
