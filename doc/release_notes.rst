@@ -1,6 +1,168 @@
 Malachite-DPB release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the block at commit f6b50d4, layout R8. It keeps the DRAM
+map, the ``ID`` and the features of 1.2 and repairs six places where the
+RTL of 1.2 breaks "Malachite-DPB interface":
+
+- Ready and valid outputs were still high at the first clock edge after a
+  reset pin fell, so a transfer offered there was taken while the logic
+  behind the port took its reset. Every ready and valid output is now the
+  port register ANDed with its domain's synchronized reset, which falls
+  with the pin.
+- A tile write could overtake a fill of its line block for a request
+  accepted before its macroblock: the memory may perform a write before an
+  older read, and a request looked up after the macroblock had started was
+  ordered after its tiles. A tile is now published to the write-back only
+  when every older request of its slot has been looked up and every fill of
+  its line block for such a request has returned.
+- A column or row past 16383 wrapped to the negative side. Position sums
+  are now 16 bits wide.
+- After a slot update, a request's lookup group was retried whole, so lines
+  were fetched again and again and the request could stall. Only missed
+  lookups are retried now.
+- An invalidation cleared the pending state of lines whose fills were in
+  flight, so a late fill could land in a line reused for another line
+  block. Such lines now stay out of the victim choice until their fill is
+  installed, and the owner test takes the new tag.
+- A ``pclk`` reset near the end of the slot table copy left the table with
+  reset values. The slot table now takes no transfer until it has seen the
+  request low after a reset, and the restart handshake ignores an
+  acknowledge from before the reset.
+
+The repair was too wide for an ECO on E2 (a new unit, tags carried through
+the lookup pipeline, a wider position sum, gates at 14 ports), so R8 is a
+new run of the flow of R7 on the patched RTL, with the same floorplan.
+``eco/rtl3.patch`` and ``eco/bench3.patch`` apply to a copy on top of the
+patches of 1.1 and 1.2, and ``make r8`` builds R8 from it. Each fault has a
+test in the project's bench that fails on the RTL of 1.2 and passes on the
+repair ("Run R8: the RTL repair of release 1.2" under runs/).
+
+The RTL check of sign-off runs without the ``[[retimed]]`` entry that
+1.0, 1.1 and 1.2 carried ("Constant address bits"). That entry waived the
+burst scheduler's address, dependence, row-hit and update registers and the
+AXI address registers on the false reason that address bits 39:34 are
+constant. The registers differed because the check read the scheduler's
+unpacked address array as a memory whose bits it numbered from 0. The array
+is packed in 1.3, and the RTL check of R8 passes 7 of 7 items with no
+waiver.
+
+Sign-off
+~~~~~~~~
+
+``make signoff-r8 SIGNOFF_ARGS="--record -j 8"`` in a clean checkout of
+c8b500e with an empty build folder rebuilt R8 equal byte for byte to its
+earlier build and gave SIGNOFF PASS with 28 checks passed and none
+failing, in 50 minutes of sign-off on eight jobs. Every project script in
+it passed: the clock report at SS and FF, the scan enable report, the
+floorplan check, the scan chain check, the SLVT check, the scan shift
+simulation, the OCC simulations of the RTL, the netlist and the SDF at SS
+and FF, and the four-state reset check. Its figures are the ``dpb_r8`` rows
+of ``runs/signoff.csv``, committed as f6b50d4. The commits in between change
+the bench of 1.3 (a case that catches a mutant the run left alive), CI, one
+make target and documents.
+
+The release run, ``signoff run signoff/dpb_r8.toml --release`` on R8 in
+the same checkout brought to f6b50d4, gave SIGNOFF PASS with 29 checks
+passed and none failing, in 63 minutes on eight jobs. The record check
+found each of the 23 figures equal to its row. Nothing is pending. Release
+1.3 is signed off, and its RTL check waives no register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (R8)
+     - Release 1.2 (E2)
+   * - Worst setup, every mode and corner
+     - +35.4 ps
+     - +40.6 ps
+   * - Worst hold, every mode and corner
+     - +15.2 ps
+     - +12.4 ps
+   * - Clock skew at SS, ``pclk`` and ``mclk``
+     - 52.0 ps, 40.2 ps
+     - 55.3 ps, 33.5 ps
+   * - Static IR drop
+     - 2.20% (VDD), 2.13% (VSS)
+     - 2.01% (VDD), 2.13% (VSS)
+   * - Cells after routing, SLVT share
+     - 128,005, 3.01%
+     - 125,252, 3.66%
+   * - RTL check
+     - 7 of 7, no waiver
+     - 7 of 7, address registers waived
+   * - Mutants caught, all and control
+     - 96.7%, 80.0% (5 survivors)
+     - 96.7%, 80.0%
+   * - Coverage, lines and branches
+     - 99.7%, 99.8%
+     - 99.7%, 99.7%
+   * - Bench, ``mb_cycles`` and ``hit_cycles``
+     - 225, 8
+     - 229, 8
+   * - Row opens, workload and grouping case
+     - 22%, 14%
+     - 22%, 14%
+   * - Line-block changes that stay in one bank group, writes and fills
+     - 1%, 3%
+     - 1%, 3%
+
+Seed regression
+~~~~~~~~~~~~~~~
+
+``make regress TREE=build/r8/src/design.json`` on the bench of f6b50d4 ran
+the 12 runs on seeds 1 to 20: 238 of 240 simulations pass. ``reset_apb``
+fails at seeds 4 and 18 on the bench's own stimulus check: in its second
+test (``reset_edge``) the five ``mclk`` reset rounds never fall while
+``axi_awvalid`` offers a transfer, so that port's case is not reached at
+those seeds. The design's outputs break no rule there. The miss is listed
+below.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make handoff-r8`` builds the same views as 1.0 from R8, in
+``build/r8/handoff``. The abstract matches R8's routed layout; it differs
+from that of 1.2, since R8's pins moved, so the chip's floorplan must take
+it. The timing models fail the project's check against flat timing in 9 of
+64 port groups: they read up to 15.6 ps less slack (AXI input hold at SS),
+and never more than 0.8 ps more. The timer that writes the models shortens
+the delay of cells whose inputs on one net switch together, which flat
+timing in sta does not ("Run R8: the RTL repair of release 1.2" under
+runs/).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The timing models of R8 fail the check against flat timing in 9 of 64
+  port groups, on the pessimistic side (up to 15.6 ps of hold slack less).
+- The stimulus of ``reset_edge`` does not reach an ``mclk`` reset with
+  ``axi_awvalid`` high at every seed (seeds 4 and 18 of 20 miss it and the
+  run fails).
+- ``rec_ready`` can fall while a request of the tile's slot waits for its
+  lookup behind ``ref_rsp_ready``, as the interface states. After a slot
+  write, every older request holds tile writes of any slot until it is
+  looked up; no run measures how long.
+- The owner-test part of the invalidation fix, and a new destination
+  without a flush, are not shown failing on 1.2.
+- ``apb_regs`` can drop a real AXI error inside its settle window after an
+  ``mclk`` reset. The 4-bit slot generation aliases after 16 updates of one
+  slot while a request waits.
+- Mutant survivors: 5 of the 50 drawn at f6b50d4, at the sites that
+  survived on R7, E1 and E2 (the scheduler's ``issued[1]`` and
+  ``stage_keep``, two of the request table's clearing of a waiting bit,
+  ``alloc_valid`` in the load of ``row_base1``).
+- The limitations of 1.2 remain: intra neighbor and deblock responses pause
+  during an ``mclk`` restart, the grouping bound's condition on the age
+  rule, no ``tCCD_L`` in the bench, the trunk rule that the router does not
+  draw, the APB clock mux's short phase at a ``test_mode`` change, the
+  timing models' port differences, the abstract's obstruction of the whole
+  outline and the DRC judged in windows below M2.
+
 Release 1.2
 -----------
 

@@ -168,16 +168,17 @@ stage did not produce the figure.
      - 125,252
 
    * - R8
-     - 3660306 (patched copy of 1.3, the RTL repair of 1.2)
+     - 3660306 (patched copy of 1.3, the RTL repair of 1.2); rebuilt from
+       a clean checkout of c8b500e with an equal DEF
      - new layout run with the flow of R7, routed, ECO, extracted
      - SS +29.9 / +119.2 / +642.5; FF +240.9 / +333.6 / +721.8 (flow's
        ECO report, func round)
      - 0
      - FF +14.7 (pclk), +16.3 (mclk)
-     - -
-     - -
-     - -
-     - -
+     - 2 tracks on 2 gcell edges (global route)
+     - 0 (router)
+     - 19,215 (sign-off)
+     - 128,005
 
 Records:
 
@@ -210,5 +211,7 @@ Records:
 - ``seed_regression.rst``: every bench run on seeds 1 to 20 of releases 1.0,
   1.1 and 1.2, and the spread of the workload figures.
 - ``r8_repair.rst``: run R8, the RTL repair of release 1.2 laid out anew,
-  the tests of the six faults, and the RTL check without the waiver of the
-  scheduler's address registers.
+  the tests of the six faults, the RTL check without the waiver of the
+  scheduler's address registers, the sign-off runs of release 1.3, the
+  mutant that the bench of 1.3 catches, its seed regression and the
+  hand-off views of R8.
