@@ -507,8 +507,9 @@ Ordering rules:
   ``IRQ_STATUS.RD_ERR`` and counts in ``RD_ERR_COUNT``. A write response
   other than OKAY sets ``IRQ_STATUS.WR_ERR`` and counts in ``WR_ERR_COUNT``;
   the tile is not written again, unless an ``mclk`` reset writes it again as
-  the Resets section gives (behind an older tile without a B response, or
-  acknowledged in the last 5 ``mclk`` cycles before the reset).
+  the Resets section gives (the tiles that, 5 ``mclk`` cycles before
+  ``mclk_rst_n`` fell, had no B response or lay behind an older tile without
+  one).
 
 Burst scheduling
 ~~~~~~~~~~~~~~~~
@@ -863,13 +864,11 @@ leaves an AXI transaction half done.
        again after the reset ends, and so is every tile that the write-back
        FIFO still holds. Entries are freed in order after their B response,
        and the restart starts from the ``pclk`` side's copy of the free
-       pointer, which trails the memory side. So the tiles written again are
-       those without a B response, those acknowledged behind an older tile
-       that still waits for its B, and those whose B response came in the
-       last 5 ``mclk`` cycles before ``mclk_rst_n`` fell, with the same data.
-       The
-       ``pclk`` input ports see backpressure meanwhile, and reference
-       responses whose lines are cached go on.
+       pointer, which trails the memory side. So the tiles written again,
+       with the same data, are the tiles that, 5 ``mclk`` cycles before
+       ``mclk_rst_n`` fell, had no B response or lay behind an older tile
+       without one. The ``pclk`` input ports see backpressure meanwhile, and
+       reference responses whose lines are cached go on.
    * - ``apb_rst_n``
      - Returns every register to its reset value and clears ``apb_irq``.
      - The ``pclk`` slot table keeps its entries until a new slot write
