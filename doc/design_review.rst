@@ -582,3 +582,31 @@ which are recorded under runs/.
      - sign-off RTL check
      - R7 without the waiver: fails, 562 registers. R8: passes, 7 of 7
        (``runs/r8_repair.rst``)
+
+   * - IM-26
+     - A reference request waits for its lookup, for example behind
+       responses that ``ref_rsp_ready`` holds back, while 128 to 255 tiles
+       of other slots are taken on ``rec_``. Its fill is never issued, and
+       every later request stops behind it. Fills, waiting requests and miss
+       entries carried the 8-bit tile count of the request's acceptance,
+       compared over half its range, so after 128 tiles the scheduler read
+       the fill's count as lying ahead of its own and never found it due.
+     - high
+     - Release 1.4: every stored tile count (requests waiting for their
+       lookup, miss entries, the count of the last slot write) is held at
+       most 64 behind the count of tiles published to the write-back, which
+       every later comparison is at or past, so each distance stays inside
+       half the range however long the request waits.
+     - ``test=backpressure`` (its second test, ``long_wait_fill``)
+     - 1.3: fails (no AR for RA's line blocks, 128 tiles taken behind it).
+       1.4: pass (``runs/r9_repair.rst``)
+   * - IM-27
+     - With the same long wait, the first macroblock of a new picture in
+       the request's slot is written and acknowledged before the request is
+       looked up, and the request returns the new picture. ``write_order``
+       read a request as newer than the tiles once 128 tiles had passed it.
+     - high
+     - Release 1.4, as IM-26.
+     - ``test=hazards`` (its third test, ``long_wait_picture``)
+     - 1.3: fails (reference data mismatch, the new picture's samples).
+       1.4: pass (``runs/r9_repair.rst``)

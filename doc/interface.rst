@@ -293,6 +293,8 @@ was accepted on ``rec_`` before it. A macroblock whose first beat is accepted
 after that edge does not change what the request returns, also where the
 request fetches its lines from DRAM after the macroblock. A slot write or a
 new picture in a slot never stalls or drops a request that was already
+accepted. These rules hold however long a request waits, for example while
+``ref_rsp_ready`` stays low and macroblocks of other slots go on being
 accepted.
 
 The block caches reference data. A request whose lines are all cached, and
