@@ -87,15 +87,27 @@ $(BUILD)/route.key: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/5_route.odb: $(BUILD)/route.key
 	BUILD_DIR=$(BUILD) SDC=$(SDC_LAYOUT) $(call run_layout,flow/route.tcl,$(BUILD)/5_route.log,placement power_grid clocked routed,$(TREE_MESSAGES))
 
+# Routing repair, for a layout whose detailed routing left violations: the
+# nets in the router's report are routed again
+$(BUILD)/repair.key: $(BUILD)/5_route.odb FORCE
+	$(call stage_key,$(BUILD)/route.key $(LAYOUT_TOOLS) flow/setup.tcl flow/route_repair.tcl)
+
+$(BUILD)/5_route_repair.odb: $(BUILD)/repair.key
+	BUILD_DIR=$(BUILD) SDC=$(SDC_LAYOUT) $(call run_layout,flow/route_repair.tcl,$(BUILD)/5_route_repair.log,placement power_grid clocked routed,$(TREE_MESSAGES))
+
 # ECO on the routed database: one round of repair in each sign-off mode,
-# then one with the layout constraints, which writes the routed views
+# then one with the layout constraints, which writes the routed views.
+# ECO_START names the routed database that it starts from, and
+# ECO_START_KEY the key of that stage.
 ECO_CHECKS = placement power_grid clocked routed
-$(BUILD)/eco.key: $(BUILD)/5_route.odb FORCE
-	$(call stage_key,$(BUILD)/route.key $(CONSTRAINTS) $(LAYOUT_TOOLS) flow/setup.tcl flow/eco.tcl)
+ECO_START ?= 5_route.odb
+ECO_START_KEY ?= $(BUILD)/route.key
+$(BUILD)/eco.key: $(BUILD)/$(ECO_START) FORCE
+	$(call stage_key,$(ECO_START_KEY) $(CONSTRAINTS) $(LAYOUT_TOOLS) flow/setup.tcl flow/eco.tcl)
 
 $(BUILD)/final.def: $(BUILD)/eco.key
 	rm -f $(BUILD)/6_eco_report.txt
-	BUILD_DIR=$(BUILD) SDC=constraints/dpb_func.sdc ECO_MODE=func ECO_INPUT=5_route.odb ECO_OUTPUT=6_eco_func.odb \
+	BUILD_DIR=$(BUILD) SDC=constraints/dpb_func.sdc ECO_MODE=func ECO_INPUT=$(ECO_START) ECO_OUTPUT=6_eco_func.odb \
 	  $(call run_layout,flow/eco.tcl,$(BUILD)/6_eco_func.log,$(ECO_CHECKS),$(TREE_MESSAGES))
 	BUILD_DIR=$(BUILD) SDC=constraints/dpb_shift.sdc ECO_MODE=shift ECO_INPUT=6_eco_func.odb ECO_OUTPUT=6_eco_shift.odb \
 	  $(call run_layout,flow/eco.tcl,$(BUILD)/6_eco_shift.log,$(ECO_CHECKS),$(TREE_MESSAGES))
@@ -339,6 +351,53 @@ scan-en-r8: r8
 
 handoff-r8: r8
 	$(call run_handoff,$(R8))
+
+# Release 1.4: the tile counts of waiting requests kept in range, laid out
+# anew as R9 by the same flow in its own folder. The sources are a copy with
+# the patches of 1.1 to 1.4 applied.
+R9 ?= build/r9
+R9_PATCHES = $(R8_PATCHES) eco/rtl4.patch eco/bench4.patch
+R9_SRC = $(R9)/src
+R9_SOURCES = $(R9_PATCHES) scripts/eco_copy.py design.json $(sort $(shell find rtl model tb tests -type f))
+R9_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("$(R9_SRC)/design.json"))["files"]))')
+
+.PHONY: r9 r9-src r9-place r9-check r9-equiv signoff-r9 handoff-r9 scan-en-r9
+
+r9-src: $(R9_SRC)/design.json
+
+$(R9)/src.key: FORCE
+	$(call stage_key,$(R9_SOURCES))
+
+$(R9_SRC)/design.json: $(R9)/src.key
+	python3 scripts/eco_copy.py --out $(R9_SRC) $(R9_PATCHES)
+
+# Every stage of the flow, on the patched RTL. Detailed routing of R9 leaves
+# shorts at pins of a write-back register file, so its ECO rounds start from
+# the routing repair.
+r9: $(R9_SRC)/design.json
+	$(MAKE) gds BUILD=$(R9) RTL_FILES="$(R9_FILES)" ECO_START=5_route_repair.odb ECO_START_KEY=$(R9)/repair.key
+
+r9-place: $(R9_SRC)/design.json
+	$(MAKE) place BUILD=$(R9) RTL_FILES="$(R9_FILES)"
+
+# The floorplan and scan check of the placed R9
+r9-check: $(R9_SRC)/design.json
+	$(MAKE) check BUILD=$(R9) RTL_FILES="$(R9_FILES)"
+
+# Equivalence of the placed netlist of R9 with the patched RTL
+r9-equiv: $(R9_SRC)/design.json
+	$(MAKE) equiv BUILD=$(R9) RTL_FILES="$(R9_FILES)"
+
+# Sign-off of R9 with the project's own checks, the four-state check on the
+# patched RTL
+signoff-r9: r9
+	$(call run_signoff,signoff/dpb_r9.toml,$(R9),,--rtl $(R9_SRC)/rtl --design $(R9_SRC)/design.json)
+
+scan-en-r9: r9
+	$(call scan_en_report,$(R9))
+
+handoff-r9: r9
+	$(call run_handoff,$(R9))
 
 # Every bench run on seeds 1 to SEEDS of one source tree, outside CI. TREE
 # names the tree's design.json, for example $(ECO2_SRC)/design.json after
