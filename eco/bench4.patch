@@ -1,29 +1,30 @@
 diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
 --- a/tb/dpb_tb.sv
 +++ b/tb/dpb_tb.sv
-@@ -1637,16 +1637,18 @@
+@@ -1637,16 +1637,19 @@
      if (!(test_name inside {"workload", "fmt420_8", "backpressure", "axi_random", "edges", "slot_reprogram",
                              "reset_pclk", "reset_mclk", "reset_apb", "collisions", "hazards", "regs",
                              "wb_restart", "wake_rows", "write_after_fill", "slot_rewrite", "flush_pending",
 -                            "reset_edge", "wide_position", "reset_copy"})) begin
 +                            "reset_edge", "wide_position", "reset_copy", "long_wait_fill",
-+                            "long_wait_picture"})) begin
++                            "long_wait_picture", "fill_behind_window"})) begin
        finish_test($sformatf("unknown test %s", test_name));
      end
    end
  
    // Give each test its own process, which keeps the simulator's build small
 -  // The bench has twelve runs, so six tests follow the test of a related run:
-+  // The bench has twelve runs, so eight tests follow the test of a related run:
++  // The bench has twelve runs, so nine tests follow the test of a related run:
    // reset_copy after reset_pclk, reset_edge after reset_apb, wide_position
    // after edges, slot_rewrite after slot_reprogram, flush_pending after
 -  // collisions and write_after_fill after hazards. Each also runs alone.
-+  // collisions, long_wait_fill after backpressure, and write_after_fill and
-+  // long_wait_picture after hazards. Each also runs alone.
++  // collisions, long_wait_fill after backpressure, and write_after_fill,
++  // long_wait_picture and fill_behind_window after hazards. Each also runs
++  // alone.
    initial begin
      #0.01;
      if (test_name == "workload") begin
-@@ -1667,6 +1669,7 @@
+@@ -1667,6 +1670,7 @@
      #0.01;
      if (test_name == "backpressure") begin
        test_backpressure();
@@ -31,15 +32,16 @@ diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
        finish_test("");
      end
    end
-@@ -1737,6 +1740,7 @@
+@@ -1737,6 +1741,8 @@
      if (test_name == "hazards") begin
        test_hazards();
        test_write_after_fill();
 +      test_long_wait_picture();
++      test_fill_behind_window();
        finish_test("");
      end
    end
-@@ -4061,6 +4065,330 @@
+@@ -4061,6 +4067,403 @@
        finish_test("");
      end
    end
@@ -364,6 +366,79 @@ diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
 +    #0.01;
 +    if (test_name == "long_wait_picture") begin
 +      test_long_wait_picture();
++      finish_test("");
++    end
++  end
++
++  // Fill behind tiles that wait for the window. Write responses take longer
++  // than the window takes to fill, so the tiles of the run's last macroblock
++  // are in the write-back FIFO, not yet in the window, when its line blocks
++  // are requested. Their fills must still wait for those tiles. The first
++  // macroblock of each run invalidates the lines that the trial before cached.
++  task automatic fill_behind_window_trial(int trial, int macroblocks);
++    int column;
++    int row;
++    int last;
++    int errors_before;
++    column = (5 * trial) % 16;
++    row = trial % 6;
++    last = column + macroblocks - 1;
++    errors_before = total_errors();
++
++    // Queue a run of slot 1, then one macroblock of slot 2 to end it
++    for (int k = 0; k < macroblocks; k++) begin
++      traffic.push_macroblock(1, column + k, row, 2000 + 16 * trial + k, -1, 0, 0);
++    end
++    traffic.push_macroblock(2, trial % 8, trial % 3, 2200 + trial, -1, 0, 0);
++
++    // Request both planes of the last macroblock once its beats are accepted
++    while (traffic.rec_queue.size() != 0) begin
++      @(posedge pclk);
++    end
++    traffic.push_reference(1, 0, 16 * last, 16 * row, 16, 16, 0, -1);
++    traffic.push_reference(1, 1, 16 * last, 16 * row, 16, 16, 0, -1);
++
++    // Wait for the responses and the tile writes
++    wait_north_idle(20000);
++    wait_writes(20000);
++    $display("[%0t] %s: trial %0d, %0d macroblocks of slot 1 at row %0d, columns %0d to %0d, last one read back, %0d errors",
++             $realtime, test_name, trial, macroblocks, row, column, last, total_errors() - errors_before);
++  endtask
++
++  task automatic test_fill_behind_window();
++    int runs [$];
++    start_block();
++
++    // Program an 8-bit 4:2:2 slot and an 8-bit 4:2:0 slot
++    program_slot(1, traffic.make_slot(1, 20, 6, 1, 0, 0));
++    program_slot(2, traffic.make_slot(2, 8, 3, 0, 0, 0));
++
++    // Answer fills within 4 mclk cycles and tile writes after 200 to 240
++    u_memory.read_latency_min = 2;
++    u_memory.read_latency_max = 4;
++    u_memory.write_latency_min = 200;
++    u_memory.write_latency_max = 240;
++
++    // Stop the progress bound, which counts fills but not the tile writes
++    // that these requests wait for
++    progress_check = 0;
++
++    // Run 24 or 16 tiles of slot 1 and 6 of slot 2. Each trial stays within
++    // the 32 tiles of the write-back FIFO, so that every tile is published
++    // before the requests are looked up.
++    runs = '{3, 2, 3, 3, 2, 3};
++    foreach (runs[k]) begin
++      fill_behind_window_trial(k, runs[k]);
++    end
++    $display("[%0t] %s: fills behind a full window done, %0d trials", $realtime, test_name, runs.size());
++    check_dram();
++    arm_progress();
++  endtask
++
++  initial begin
++    #0.01;
++    if (test_name == "fill_behind_window") begin
++      test_fill_behind_window();
 +      finish_test("");
 +    end
 +  end

@@ -1,0 +1,154 @@
+Run R9: tile counts of waiting requests kept in range
+=====================================================
+
+R9 lays out the RTL of release 1.3 with ``eco/rtl4.patch`` applied, by the
+flow of R7 in its own folder (``make r9``), with one added stage that routes
+again the nets that detailed routing left with violations.
+
+Cause and mend
+--------------
+
+Release 1.3 orders tile writes and fills by the 8-bit count of tiles taken
+when a reference request is accepted. The count rides with the request
+through the skid, ``r1`` and lookup stages of ``ref_front``, into its miss
+entry and with its fill to ``burst_sched``, and every comparison takes the
+sign of an 8-bit difference. A request that waits for its lookup while 128
+or more tiles are taken, for example behind responses that ``ref_rsp_ready``
+holds back while macroblocks of other slots go on, reads as newer than the
+tiles after it. With 128 to 255 tiles, the scheduler never finds its fill
+due and every later fill waits behind it. ``write_order`` publishes a new
+picture's tiles of the request's slot before the request is looked up, and
+the request returns them.
+
+The mend holds every stored count at most 64 behind the count of tiles
+published to the write-back (``seq_floor`` in ``dpb_pkg``): the waiting
+stages of ``ref_front``, the miss entries and the count of the last slot
+write in ``write_order``. Every later comparison is against a count at or
+past the published one, so raising an older count to that floor changes
+no result. Tiles taken but not yet published are at most the 32 of the
+write-back FIFO and the few in the packer's registers, so every difference
+stays well inside half the range on both sides. Fills leave for ``mclk`` in ring order with counts that never fall,
+and the scheduler's own count trails the published one by at most the 32
+tiles of the FIFO, so its comparison stays inside half the range as well.
+
+At seed 1 every run of the bench of 1.3 wrote the same log on the mend as
+on 1.3, apart from file paths, and the workload gave ``mb_cycles`` 225 on
+both.
+
+Tests
+-----
+
+The bench of ``eco/bench4.patch`` adds two tests. Slots 5 and 6 hold 6 x 4
+macroblock pictures, slot 7 is 16 x 2 macroblocks at 4:2:2 and 10 bits,
+the memory answers after 2 ``mclk`` cycles, and eight held requests of
+slot 6 fill the request table, so request RA of slot 5 waits for its
+lookup while slot 7 is written. Each was run alone with Verilator at seeds
+1 to 3; the seed moves none of the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test (after)
+     - Trials
+     - Release 1.3
+     - Release 1.4
+   * - ``long_wait_fill`` (``backpressure``)
+     - 1, 2 and 8 to 15 macroblocks of slot 7 (16 to 240 tiles) behind RA
+     - fails at 128 tiles: ``no AR for the line blocks of RA id 1b ...
+       and 0 of 14 beats 453 pclk cycles after it reached the head of the
+       response order, bound 452``
+     - pass; RA's first AR 19 to 24 ``mclk`` cycles after ``ref_rsp_ready``
+       rose, RA done 14 ``pclk`` cycles after reaching the head
+   * - ``long_wait_picture`` (``hazards``)
+     - 1, 2 and 8 to 13 macroblocks of slot 7, then a new picture of slot 5
+       at RA's position, then 10 more of slot 7
+     - fails from 128 tiles on, 6 errors: ``reference data mismatch, id
+       1b slot 5 plane 0 x 3 y 21 4x1``; the trial reports the new
+       picture's sample (00c4 where the old picture holds 003f)
+     - pass; the new picture's writes held until RA's lookup, RA returns
+       the old picture in every trial
+
+The test stops at its first lost request, so on 1.3 the run shows only the
+128-tile case failing. A copy of the test run one count at a time on 1.3
+failed at every count from 8 to 15 macroblocks, and passed at 7 (112 tiles)
+and at 16 and 17 (256 and 272 tiles, where the count wraps).
+
+Not covered: counts between 241 and 255 tiles and past 255, a request that
+waits behind a busy miss entry rather than a full request table, and a long
+wait combined with a slot write, so no run exercises the floor of the slot
+write's count in ``write_order``. A fill that is already due and waits for
+room in the scheduler window is not held in range either; tiles and fills
+alternate there, so its count moves at most two tiles, but no run shows it.
+
+Routing repair
+--------------
+
+Detailed routing of R9 ended with 24 violations, all at eight ``rdata_out``
+pins of the mirrored write-back register file ``u_wb_fifo1``::
+
+  Violations left: 8 Lef58SpacingEndOfLine on M4, 8 Metal Spacing on M4, 8 Short on M4.
+  violation type: Short
+        srcs: net:_026873_ net:VDD
+        bbox = (99.2160, 2.3040) - (99.2520, 2.3280) on Layer M4
+
+Each of these pins lies within the height of one of the macro's M4 supply
+rails, 24 nm from the rail's end. The router joined the pin by a via to M5
+with an M4 patch on the macro's side, which reached the rail. R8 routed the
+same pins clean. The first ECO round then stopped in extraction
+(``Net _026873_ touches metal of another net``).
+
+``flow/route_repair.tcl`` reads the router's report, takes the wires off the
+eight signal nets, routes them again from new incremental guides and
+writes ``5_route_repair.odb``, from which the ECO rounds of R9 start
+(``ECO_START``). It ran in 30 s and left no violation. R7 and R8 keep their
+stage keys.
+
+Sign-off runs on R9
+-------------------
+
+Before the record run, ``signoff run signoff/dpb_r9.toml --only
+slack,drc,lvs,ir,electrical,equiv,clocks`` on R9 passed slack (57 of 57),
+electrical (19 of 19), equivalence (6 of 6) and LVS (7 of 7).
+
+The full sign-off, ``make signoff-r9 SIGNOFF_ARGS="--record -j 8"``, ran in
+a clean checkout of 5e57fc0 with an empty build folder (20:53 to 22:23).
+Synthesis and the flow with the routing repair rebuilt R9 with a DEF (MD5
+c234dd38) and netlist (016ab2a9) equal to the earlier build::
+
+  SIGNOFF PASS dpb_r9: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  slack        57 of 57 items passed, 1714 s
+  PASS  rtl          7 of 7 items passed, 1411 s
+  PASS  drc          3 of 3 items passed, 3784 s
+  PASS  mutants      2 of 2 items passed, 3959 s
+
+Every project script after it passed: clock report at SS and FF, scan
+enable report, floorplan check (77 of 77), scan chain check (220 of 220),
+SLVT check (3.70%), scan shift simulation, OCC simulations of the RTL, the
+netlist and the SDF at SS and FF, and the four-state reset check.
+
+Mutant survivor in the mend
+---------------------------
+
+The mutant check left five survivors: four of the older sites and one in
+the mend::
+
+  survivor 107 (control): dpb_pkg.sv:77: bit 0 of a constant inverted in 'behind[7:6] == 2'b01',
+  in the logic of u_ref_cache.u_miss_ctrl.entry_seq
+
+With it, a miss entry whose request's earlier tiles are all published has
+its count lowered to 64 behind, so its fill is due before those tiles have
+entered the scheduler window and can read DRAM ahead of their writes. The
+bench adds ``fill_behind_window`` (after ``long_wait_picture`` in the
+``hazards`` run): write responses take 200 to 240 ``mclk`` cycles, so the
+12-entry window fills with writes and the last macroblock of a run of slot
+1 waits in the write-back FIFO when both of its line blocks are requested.
+On the mend it passes at seeds 1 to 3, adding about 5.5 us to ``hazards``.
+With the mutant it fails at seeds 1 to 3::
+
+  reference data mismatch, id 7b slot 1 plane 0 x 32 y 0 16x16: row 0: got 000a008500c7... expected 00e4002a00fc...
+
+The case turns off the bench's head-wait bound while it runs, since that
+bound counts fills and not the tile writes these requests must wait for;
+the data check and the bench's hang limit still apply. It does not show
+the mutant's slower effect, a lowered count drifting 128 behind while its
+fill is open.
