@@ -89,3 +89,26 @@ dpb_r8,setup_slack_ns,0.035387
 dpb_r8,synth_cells,107607
 dpb_r8,timed_endpoints,159220
 dpb_r8,wire_length_um,1.06309e+06
+dpb_r9,bench_fill_group_stay_percent,3
+dpb_r9,bench_grouped_row_open_percent,14
+dpb_r9,bench_grouped_slow_row_open_percent,21
+dpb_r9,bench_hit_cycles,8
+dpb_r9,bench_mb_cycles,225
+dpb_r9,bench_queue_cycles,129
+dpb_r9,bench_queue_max_cycles,207
+dpb_r9,bench_read_row_open_percent,80
+dpb_r9,bench_write_group_stay_percent,1
+dpb_r9,bench_write_row_open_percent,22
+dpb_r9,cell_area_um2,19283.3
+dpb_r9,core_area_um2,71396.4
+dpb_r9,die_area_um2,72587.8
+dpb_r9,excepted_endpoints,18394
+dpb_r9,exceptions,29
+dpb_r9,hold_slack_ns,0.014832
+dpb_r9,max_delays_ns,1.8
+dpb_r9,period_ns,1
+dpb_r9,power_mw,118.833
+dpb_r9,setup_slack_ns,0.030143
+dpb_r9,synth_cells,108204
+dpb_r9,timed_endpoints,159220
+dpb_r9,wire_length_um,1.094e+06
