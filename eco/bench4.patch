@@ -41,7 +41,7 @@ diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
        finish_test("");
      end
    end
-@@ -4061,6 +4067,403 @@
+@@ -4061,6 +4067,411 @@
        finish_test("");
      end
    end
@@ -375,7 +375,9 @@ diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
 +  // are in the write-back FIFO, not yet in the window, when its line blocks
 +  // are requested. Their fills must still wait for those tiles. The first
 +  // macroblock of each run invalidates the lines that the trial before cached.
-+  task automatic fill_behind_window_trial(int trial, int macroblocks);
++  // One-sample misses of slot 2 ahead of the run move the requests to other
++  // entries of the miss ring from trial to trial.
++  task automatic fill_behind_window_trial(int trial, int macroblocks, int leading);
 +    int column;
 +    int row;
 +    int last;
@@ -384,6 +386,12 @@ diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
 +    row = trial % 6;
 +    last = column + macroblocks - 1;
 +    errors_before = total_errors();
++
++    // Take miss entries with one-sample requests of slot 2
++    for (int k = 0; k < leading; k++) begin
++      traffic.push_reference(2, 0, 16 * k + 3, 40, 1, 1, 0, -1);
++    end
++    wait_north_idle(5000);
 +
 +    // Queue a run of slot 1, then one macroblock of slot 2 to end it
 +    for (int k = 0; k < macroblocks; k++) begin
@@ -401,8 +409,8 @@ diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
 +    // Wait for the responses and the tile writes
 +    wait_north_idle(20000);
 +    wait_writes(20000);
-+    $display("[%0t] %s: trial %0d, %0d macroblocks of slot 1 at row %0d, columns %0d to %0d, last one read back, %0d errors",
-+             $realtime, test_name, trial, macroblocks, row, column, last, total_errors() - errors_before);
++    $display("[%0t] %s: trial %0d, %0d misses ahead, %0d macroblocks of slot 1 at row %0d, columns %0d to %0d, last one read back, %0d errors",
++             $realtime, test_name, trial, leading, macroblocks, row, column, last, total_errors() - errors_before);
 +  endtask
 +
 +  task automatic test_fill_behind_window();
@@ -426,9 +434,9 @@ diff -ruN a/tb/dpb_tb.sv b/tb/dpb_tb.sv
 +    // Run 24 or 16 tiles of slot 1 and 6 of slot 2. Each trial stays within
 +    // the 32 tiles of the write-back FIFO, so that every tile is published
 +    // before the requests are looked up.
-+    runs = '{3, 2, 3, 3, 2, 3};
++    runs = '{3, 2, 3, 3, 2, 3, 3, 2, 3, 3, 2, 3};
 +    foreach (runs[k]) begin
-+      fill_behind_window_trial(k, runs[k]);
++      fill_behind_window_trial(k, runs[k], k % 4);
 +    end
 +    $display("[%0t] %s: fills behind a full window done, %0d trials", $realtime, test_name, runs.size());
 +    check_dram();

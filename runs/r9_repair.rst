@@ -108,7 +108,9 @@ Sign-off runs on R9
 
 Before the record run, ``signoff run signoff/dpb_r9.toml --only
 slack,drc,lvs,ir,electrical,equiv,clocks`` on R9 passed slack (57 of 57),
-electrical (19 of 19), equivalence (6 of 6) and LVS (7 of 7).
+electrical (19 of 19), equivalence (6 of 6), LVS (7 of 7) and IR (2 of 2).
+It was stopped before DRC and the clock checks ended, to leave the memory
+to the record run.
 
 The full sign-off, ``make signoff-r9 SIGNOFF_ARGS="--record -j 8"``, ran in
 a clean checkout of 5e57fc0 with an empty build folder (20:53 to 22:23).
@@ -147,8 +149,56 @@ With the mutant it fails at seeds 1 to 3::
 
   reference data mismatch, id 7b slot 1 plane 0 x 32 y 0 16x16: row 0: got 000a008500c7... expected 00e4002a00fc...
 
+The release run at 88ff0b1 drew the same mutants and still left 107
+alive. The check mutates one copy of the function, that of miss entry 1,
+while the first version of the case had been tried against a copy that
+mutated all four entries; its critical fill never took entry 1. The bench
+of the next commit adds zero to three one-sample misses of slot 2 ahead
+of each run and twelve trials in place of six, so that the requests move
+round the miss ring. With the mutant on entry 1 alone, ``hazards`` then
+fails at seeds 1 to 3 in trial 5 (one miss ahead)::
+
+  reference data mismatch, id 8c slot 1 plane 0 x 176 y 80 16x16: row 0: got 003400ee... expected 00ae0008...
+
+and on 1.4 it passes at seeds 1 to 3, with all twelve runs passing at seed
+1.
+
 The case turns off the bench's head-wait bound while it runs, since that
 bound counts fills and not the tile writes these requests must wait for;
 the data check and the bench's hang limit still apply. It does not show
 the mutant's slower effect, a lowered count drifting 128 behind while its
 fill is open.
+
+Seed regression
+---------------
+
+``make regress TREE=build/r9/src/design.json`` on the bench of 88ff0b1,
+seeds 1 to 20, Verilator: 238 of 240 simulations pass, the ``hazards`` run
+with its three new cases 20 of 20. ``reset_apb`` fails at seeds 4 and 18
+on the bench's own stimulus check of ``reset_edge``, as on 1.3::
+
+  reset_apb seed 4: stimulus: axi_awvalid never offered a transfer just before a reset fell
+
+The workload's write and fill group stays were 1% and 3 to 4% over the
+seeds. The same regression on the bench of 5e57fc0 gave the same result.
+
+Hand-off views of R9
+--------------------
+
+``make handoff-r9 THREADS=4`` on R9 built the views and passed both
+checks. The abstract matches the routed layout (1,449 north, 688 south and
+137 west pins, the keep-out blocked on every layer). The timing model
+check passed: every one of the 64 group comparisons lies within 1.3 ps of
+flat timing (from -1.30 to +0.29 ps). At single ports the models read up
+to 20.61 ps less slack than flat timing (``dbk_wr_data[114]``, input hold
+at SS), the effect that failed R8's check at group level.
+
+Released layouts rebuilt
+------------------------
+
+In a clean checkout of 88ff0b1 with an empty build folder, ``make eco2``
+rebuilt R7, E1 and E2 and ``make r8`` rebuilt R8, with DEFs equal byte for
+byte to the released ones (MD5 cfd9719e, 36a2fd83, 4203e43b and dc08f8d5).
+The ECO rounds' new ``ECO_START`` setting leaves their stage keys as they
+were.
+
