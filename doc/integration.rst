@@ -766,6 +766,191 @@ release 1.2" under runs/). Where that margin matters, time the chip flat
 with the block's netlist and SPEF. Replace the netlist, SPEF, GDS, abstract and models of 1.2
 with those of 1.3, and take the pin positions from the new abstract.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps the DRAM map, the ``ID`` and the port behaviour of 1.3.
+It mends the order of tile writes and fills for a reference request that
+waits long for its lookup, for example while ``ref_rsp_ready`` stays low
+and macroblocks of other slots go on being accepted. In 1.3 such a request
+could stop the block or return a macroblock accepted after it, once 128 or
+more tiles had been taken while it waited. Nothing changes at the ports for
+waits shorter than that, and the rules in "Malachite-DPB interface" now
+hold however long a request waits. While a request waits behind held
+responses, the tile writes of its slot wait too, so ``rec_ready`` still
+falls once the write-back FIFO holds 32 tiles.
+
+Its layout R9 is a new run of the flow of R7 on the patched RTL, with the
+same floorplan and one routing repair before the ECO rounds. The outline,
+the keep-out, the supply pins and the PLL clock pins (``pclk`` at
+x = 291.852 um, ``mclk`` at 291.756 um) are those of R7 and R8, and the
+floorplan check passed 77 of 77 items on R9. Every pin keeps its edge,
+layer and group, but pins lie at positions of their own along the edge,
+so your floorplan's pin access and the abstract must be those of R9. The
+group spans of R9 (``scripts/pin_groups.py`` on R9's ``final.def``):
+
+.. list-table:: Pin groups of run R9
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins (in / out)
+     - Span along the edge (um)
+   * - North, M5
+     - Reference request
+     - 65 / 1
+     - x 2.028 to 79.308
+   * - North, M5
+     - Reference response
+     - 1 / 266
+     - x 14.796 to 50.892
+   * - North, M5
+     - Intra neighbor response
+     - 1 / 321
+     - x 104.460 to 156.492
+   * - North, M5
+     - Intra neighbor request
+     - 9 / 1
+     - x 152.076 to 153.036
+   * - North, M5
+     - Reconstructed macroblocks
+     - 279 / 1
+     - x 156.588 to 221.580
+   * - North, M5
+     - Deblock read response
+     - 1 / 242
+     - x 221.676 to 244.908
+   * - North, M5
+     - Deblock write
+     - 250 / 1
+     - x 258.540 to 283.500
+   * - North, M5
+     - Deblock read request
+     - 9 / 1
+     - x 264.876 to 266.892
+   * - South, M5
+     - R
+     - 260 / 1
+     - x 17.772 to 92.364
+   * - South, M5
+     - W
+     - 1 / 258
+     - x 57.132 to 137.772
+   * - South, M5
+     - AW
+     - 1 / 46
+     - x 139.308 to 209.964
+   * - South, M5
+     - B
+     - 8 / 1
+     - x 147.372 to 186.444
+   * - South, M5
+     - AR
+     - 1 / 41
+     - x 137.868 to 209.004
+   * - South, M5
+     - Fixed fields
+     - 0 / 63
+     - x 34.572 to 84.588
+   * - South, M5
+     - Read ID
+     - 5 / 0
+     - x 2.028 to 289.644
+   * - West, M4
+     - APB
+     - 47 / 35
+     - y 150.156 to 210.252
+   * - West, M4
+     - APB clock and reset
+     - 2 / 0
+     - ``apb_clk`` y 149.964, ``apb_rst_n`` 153.900
+   * - West, M4
+     - Pixel reset
+     - 1 / 0
+     - y 150.060
+   * - West, M4
+     - Scan inputs
+     - 24 / 0
+     - y 2.028 to 65.868
+   * - West, M4
+     - Scan outputs
+     - 0 / 24
+     - y 40.716 to 44.076
+   * - West, M4
+     - Test controls and clock
+     - 3 / 0
+     - ``scan_clk`` y 58.956, ``scan_en`` 56.556, ``test_mode`` 64.908
+   * - West, M4
+     - Memory reset
+     - 1 / 0
+     - y 58.860
+
+The north groups still follow one another from west to east in the order
+``ref_``, ``ngb_``, ``rec_``, ``dbk_``, and all AXI pins lie between 2.0
+and 289.7 um.
+
+.. list-table:: Insertion delay from the pin, run R9 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest, clock report
+     - Latest, clock report
+     - Rising edge, flow report
+     - Mean at the port registers
+   * - ``pclk``
+     - SS
+     - 299.5
+     - 354.9
+     - 308.1 to 327.1
+     - 324.2
+   * - ``pclk``
+     - FF
+     - 195.2
+     - 240.8
+     - 199.5 to 223.7
+     - 217.4
+   * - ``mclk``
+     - SS
+     - 266.9
+     - 306.2
+     - 274.7 to 291.1
+     - 290.7
+   * - ``mclk``
+     - FF
+     - 182.1
+     - 203.4
+     - 186.1 to 198.1
+     - 197.3
+   * - ``apb_clk``
+     - SS
+     -
+     -
+     -
+     - 219.1
+   * - ``apb_clk``
+     - FF
+     -
+     -
+     -
+     - 140.4
+
+The columns come from the same reports as for R8. The clock report gives
+55.4 ps of skew on ``pclk`` and 39.3 ps on ``mclk`` at SS, and 45.6 ps and
+21.3 ps at FF. The sign-off IR check measured VDD 2.00% (14.0 mV) and VSS
+2.13% (14.9 mV) with the macro loads given under "Power". The port budgets
+are those of "Port budgets".
+
+``make handoff-r9`` builds the views of R9 into ``build/r9/handoff``. Its
+abstract matches R9's routed layout, and its timing models agree with flat
+timing of the netlist within 1.3 ps in every one of the 64 port group
+comparisons. At single ports they read up to 20.6 ps less slack than flat
+timing (``dbk_wr_data[114]`` input hold at SS), since the timer that writes
+them shortens the delay of a cell whose inputs on one net switch together.
+No group reads more than 0.3 ps more slack than flat timing. Replace the netlist, SPEF, GDS, abstract
+and models of 1.3 with those of 1.4, and take the pin positions from the
+new abstract.
+
 What the views do not cover
 ---------------------------
 
