@@ -1,6 +1,137 @@
 Malachite-DPB release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the block at commit 88ff0b1, layout R9. It keeps the DRAM
+map, the ``ID`` and the features of 1.3 and mends one place where the RTL
+of 1.3 breaks "Malachite-DPB interface". Tile writes and fills were ordered
+by the 8-bit count of tiles taken when a reference request was accepted,
+compared over half its range. A request that waited for its lookup while
+128 or more tiles were taken, for example behind responses that
+``ref_rsp_ready`` held back while macroblocks of other slots went on, broke
+that order in two ways:
+
+- With 128 to 255 tiles its fill was never issued, and every later request
+  stopped behind it.
+- A new picture written in its slot meanwhile was written to DRAM before
+  the request was looked up, and the request returned it.
+
+Every stored count (requests waiting for their lookup, miss entries, the
+count of the last slot write) is now held at most 64 behind the count of
+tiles published to the write-back. Every later comparison is against a
+count at or past that one, so the order holds however long a request
+waits. ``eco/rtl4.patch`` and ``eco/bench4.patch`` apply to a copy on top of
+the patches of 1.1 to 1.3, and ``make r9`` builds R9 from it, by the flow of
+R7 with the same floorplan. Detailed routing of R9 left shorts at eight
+pins of a write-back register file, so R9 has one stage more than R8 that
+routes those nets again. The two tests ``long_wait_fill`` and
+``long_wait_picture`` fail on the RTL of 1.3 and pass on 1.4 ("Run R9: tile
+counts of waiting requests kept in range" under runs/).
+
+Sign-off
+~~~~~~~~
+
+``make signoff-r9 SIGNOFF_ARGS="--record -j 8"`` in a clean checkout of
+5e57fc0 with an empty build folder rebuilt R9 equal byte for byte to its
+earlier build and gave SIGNOFF PASS with 28 checks passed and none failing.
+Every project script in it passed: the clock report at SS and FF, the scan
+enable report, the floorplan check, the scan chain check, the SLVT check,
+the scan shift simulation, the OCC simulations of the RTL, the netlist and
+the SDF at SS and FF, and the four-state reset check. Its figures are the
+``dpb_r9`` rows of ``runs/signoff.csv``, committed as 88ff0b1. The commit between adds a bench case that catches a mutant the run left alive, and its run record; it changes neither the RTL, the constraints nor the layout scripts.
+
+The release run, ``signoff run signoff/dpb_r9.toml --release`` on R9 in
+the same checkout brought to 88ff0b1, gave SIGNOFF PASS with 29 checks
+passed and none failing, in 61 minutes on eight jobs. The record check
+found each of the 23 figures equal to its row. Nothing is pending. Release
+1.4 is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (R9)
+     - Release 1.3 (R8)
+   * - Worst setup, every mode and corner
+     - +30.1 ps
+     - +35.4 ps
+   * - Worst hold, every mode and corner
+     - +14.8 ps
+     - +15.2 ps
+   * - Clock skew at SS, ``pclk`` and ``mclk``
+     - 55.4 ps, 39.3 ps
+     - 52.0 ps, 40.2 ps
+   * - Static IR drop
+     - 2.00% (VDD), 2.13% (VSS)
+     - 2.20% (VDD), 2.13% (VSS)
+   * - Cells after routing, SLVT share
+     - 128,786, 3.70%
+     - 128,005, 3.01%
+   * - RTL check
+     - 7 of 7, no waiver
+     - 7 of 7, no waiver
+   * - Mutants caught, all and control
+     - 96.7%, 80.0% (5 survivors)
+     - 96.7%, 80.0% (5 survivors)
+   * - Coverage, lines and branches
+     - 99.7%, 99.8%
+     - 99.7%, 99.8%
+   * - Bench, ``mb_cycles`` and ``hit_cycles``
+     - 225, 8
+     - 225, 8
+   * - Row opens, workload and grouping case
+     - 22%, 14%
+     - 22%, 14%
+   * - Line-block changes that stay in one bank group, writes and fills
+     - 1%, 3%
+     - 1%, 3%
+
+Every figure is within its limit, and no target or goal of 1.3 was
+relaxed; setup and hold slack, ``pclk`` skew and the SLVT share moved with
+the new layout.
+
+Seed regression
+~~~~~~~~~~~~~~~
+
+``make regress TREE=build/r9/src/design.json`` ran the 12 runs of the bench
+of 88ff0b1 on seeds 1 to 20: 238 of 240 simulations pass. ``reset_apb``
+fails at seeds 4 and 18 on the bench's own stimulus check of
+``reset_edge``, as on 1.3. The miss is listed below.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make handoff-r9`` builds the same views as 1.0 from R9, in
+``build/r9/handoff``, and passes its checks. The abstract matches R9's
+routed layout; it differs from that of 1.3, since R9's pins moved, so the
+chip's floorplan must take it. The timing models agree with flat timing
+within 1.3 ps in each of the 64 port group comparisons; at single ports
+they read up to 20.6 ps less slack.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The tests try 16 to 240 tiles in steps of 16, not 241 to 255 or past
+  255. The waiting request always waits behind a full request table, never
+  behind a busy miss entry, and no run combines a long wait with a slot
+  write, so the floor of the slot write's count is not exercised.
+- A fill that is already due and waits for room in the scheduler window
+  keeps its count; tiles and fills alternate there, so the count moves at
+  most a few tiles, but no run shows it.
+- The stimulus of ``reset_edge`` does not reach an ``mclk`` reset with
+  ``axi_awvalid`` high at every seed (seeds 4 and 18 of 20 miss it and the
+  run fails).
+- Mutant survivors: 4 of the 50 drawn, at the sites that survived on R7,
+  E1, E2 and R8 (the scheduler's ``issued[1]`` and ``stage_keep``, the
+  request table's clearing of a waiting bit, ``alloc_valid`` in the load
+  of ``row_base1``). The release run at 88ff0b1 left a fifth, in the
+  mend's count floor, which the bench of 072c0be catches; its mutants
+  check gave 96.7% and 85%.
+- The limitations of 1.3 remain (see below), except the failing timing
+  model check of R8, which R9's models pass.
+
 Release 1.3
 -----------
 

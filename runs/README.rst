@@ -179,6 +179,19 @@ stage did not produce the figure.
      - 0 (router)
      - 19,215 (sign-off)
      - 128,005
+   * - R9
+     - e55ce4c (patched copy of 1.4, the tile counts of 1.3 kept in
+       range); rebuilt from a clean checkout of 5e57fc0 with an equal DEF
+     - new layout run with the flow of R7, routed, routing repair of 8
+       nets, ECO, extracted
+     - SS +27.6 / +110.3 / +695.7; FF +226.8 / +337.2 / +746.4 (flow's
+       ECO report, func round)
+     - 0
+     - FF +16.8 (pclk), +16.6 (mclk)
+     - 1 track on 1 gcell edge (global route)
+     - 24 (router), 0 after the routing repair
+     - 19,283 (sign-off)
+     - 128,786
 
 Records:
 
@@ -215,3 +228,6 @@ Records:
   scheduler's address registers, the sign-off runs of release 1.3, the
   mutant that the bench of 1.3 catches, its seed regression and the
   hand-off views of R8.
+- ``r9_repair.rst``: run R9, the tile counts of waiting requests kept in
+  range in release 1.4, its two tests, the routing repair of eight nets at
+  a write-back register file, and the sign-off runs of release 1.4.

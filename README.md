@@ -7,15 +7,15 @@ compensation, holds the intra and deblocking neighbor lines of one macroblock
 row, and writes reconstructed macroblocks back over AXI4. One block serves
 DCI 4K at 120 frames/s in 4:2:0 or 4:2:2 at 8 or 10 bits. It is one flat
 hard block in ASAP7 with a 1.0 GHz pixel clock and an 800 MHz memory clock,
-ten SRAM macros and 128,000 cells after routing (layout R8 of release 1.3).
+ten SRAM macros and 128,800 cells after routing (layout R9 of release 1.4).
 
-![Floorplan of layout R8: the macro row of the reference cache, intra and deblock line macros, the write-back register files in the south band, cells coloured by the clock of the registers they feed, the pclk trunk with its four taps, the mclk trunk, the PLL keep-out and the pin edges](doc/images/dpb_r8.png)
+![Floorplan of layout R9: the macro row of the reference cache, intra and deblock line macros, the write-back register files in the south band, cells coloured by the clock of the registers they feed, the pclk trunk with its four taps, the mclk trunk, the PLL keep-out and the pin edges](doc/images/dpb_r9.png)
 
-`scripts/floorplan_picture.py` draws the picture from the routed DEF of R8
-(`PLATFORM_DIR=... DEF=build/r8/final.def IMAGE=doc/images/dpb_r8.png`
+`scripts/floorplan_picture.py` draws the picture from the routed DEF of R9
+(`PLATFORM_DIR=... DEF=build/r9/final.def IMAGE=doc/images/dpb_r9.png`
 with KLayout's Python). [doc/images/dpb_floorplan.png](doc/images/dpb_floorplan.png)
-shows R7 of release 1.0, and [doc/images/dpb_eco2.png](doc/images/dpb_eco2.png)
-the ECO of 1.2.
+shows R7 of release 1.0, [doc/images/dpb_eco2.png](doc/images/dpb_eco2.png)
+the ECO of 1.2, and [doc/images/dpb_r8.png](doc/images/dpb_r8.png) R8 of 1.3.
 
 ## Releases
 
@@ -25,6 +25,7 @@ the ECO of 1.2.
 | 1.1 | bf47044 | E1, a metal-only ECO on R7 | signed off: SIGNOFF PASS in the release run |
 | 1.2 | 2886e4f | E2, a functional ECO on E1 | signed off: SIGNOFF PASS in the release run |
 | 1.3 | f6b50d4 | R8, a new layout run of the repaired RTL (`make r8`) | signed off: SIGNOFF PASS in the release run |
+| 1.4 | 88ff0b1 | R9, a new layout run of the RTL of 1.3 with the tile counts kept in range (`make r9`) | signed off: SIGNOFF PASS in the release run |
 
 The RTL checks of the sign-off of 1.0, 1.1 and 1.2 waived the burst
 scheduler's `addr`, `depend`, `hit` and `update_` registers and the AXI
@@ -51,51 +52,64 @@ and groups but not their positions. See
 [doc/release_notes.rst](doc/release_notes.rst) and
 [runs/r8_repair.rst](runs/r8_repair.rst).
 
+Release 1.4 keeps the map, `ID` and features of 1.3 and mends one cause
+with two faces: the 8-bit tile counts that order tile writes and fills went
+out of range once 128 or more tiles were taken while a reference request
+waited for its lookup (for example behind responses that `ref_rsp_ready`
+holds back). The request's fill was then never issued and every later
+request stopped behind it, or a new picture in its slot reached it. Every
+stored count is now held at most 64 behind the count of published tiles,
+so the order holds however long a request waits. R9 is a new run of the
+flow of R7 on the patched RTL, with the same floorplan, and with one stage
+more that routes again the eight nets that detailed routing left with
+shorts. See [runs/r9_repair.rst](runs/r9_repair.rst).
+
 The RTL, constraints and scripts of every release stay on main, outside CI
 except where the table under "Using the repository" says. `make gds` builds
-R7, `make eco1` E1 on R7, `make eco2` E2 on E1, and `make r8` R8. In a clean
-checkout of f6b50d4, `make eco2` rebuilt R7, E1 and E2 with DEFs equal
-byte for byte to those of the released layouts (MD5 cfd9719e, 36a2fd83 and
-4203e43b), and `make handoff` on that R7 passed its checks. Their scripts
-and patches run at that commit and at later ones that leave them as they
-are.
+R7, `make eco1` E1 on R7, `make eco2` E2 on E1, `make r8` R8 and `make r9`
+R9. In a clean checkout of 88ff0b1, `make eco2` rebuilt R7, E1 and E2
+and `make r8` rebuilt R8, each with a DEF equal byte for byte to that of
+the released layout (MD5 cfd9719e, 36a2fd83, 4203e43b and dc08f8d5).
+Their scripts and patches run at that commit and at later ones that leave
+them as they are.
 
-## Targets and results of release 1.3
+## Targets and results of release 1.4
 
-Figures come from `make signoff-r8 SIGNOFF_ARGS="--record -j 8"` in a
-clean checkout of c8b500e with an empty build folder, which rebuilt R8
-(equal byte for byte to its earlier build) and ran the sign-off and every
-project script in 1 hour 20 minutes. It ended SIGNOFF PASS with 28 checks
-passed, every project script passed, and its figures are the `dpb_r8` rows
-of [runs/signoff.csv](runs/signoff.csv), committed as f6b50d4. The commits
-between change the bench of 1.3, CI, one make target and documents, not
-the RTL, the constraints or the layout scripts. The
-release run on f6b50d4, `signoff run signoff/dpb_r8.toml --release` on R8
-in the same checkout, gave SIGNOFF PASS with 29 checks passed in 63
-minutes, and its record check found all 23 figures equal to the rows. The
-mutant figures below are the release run's.
+Figures come from `make signoff-r9 SIGNOFF_ARGS="--record -j 8"` in a
+clean checkout of 5e57fc0 with an empty build folder, which rebuilt R9
+(DEF MD5 c234dd38, equal byte for byte to the earlier build) and ran the
+sign-off and every project script in 1 hour 30 minutes. It ended SIGNOFF PASS with
+28 checks passed, every project script passed, and its figures are the
+`dpb_r9` rows of [runs/signoff.csv](runs/signoff.csv), committed as
+88ff0b1. The commit between adds a bench case that catches a mutant the run left alive, and its run record; it changes neither the RTL, the constraints nor the layout scripts. The release run on 88ff0b1, `signoff run
+signoff/dpb_r9.toml --release` on R9 in the same checkout, gave SIGNOFF PASS with 29 checks passed in 61 minutes, and its record check
+found all 23 figures equal to the rows. The
+mutant figures below are the release run's. No target or goal of release
+1.3 was relaxed. Against R8, setup slack fell from +35.4 to +30.1 ps, hold
+slack from +15.2 to +14.8 ps, `pclk` skew rose from 52.0 to 55.4 ps at SS
+and the SLVT share from 3.01% to 3.70%, each within its limit.
 
-| Target | Limit | Measured on R8 |
+| Target | Limit | Measured on R9 |
 |---|---|---|
-| Setup, `func`, `shift`, `capture` at SS, TT, FF | met | met in 57 of 57 items; worst +35.4 ps (`rec_slot[0]` to `u_wb_pack.mb_pitch[0]`, `func` at SS) |
-| Hold, every mode and corner | met | met; worst +15.2 ps |
+| Setup, `func`, `shift`, `capture` at SS, TT, FF | met | met in 57 of 57 items; worst +30.1 ps (`dbk_wr_valid` to `u_line_stores.u_dbk_store.u_order.token[0]`, `func` at SS) |
+| Hold, every mode and corner | met | met; worst +14.8 ps (`axi_bid[3]` to `u_mem_side.u_axi_master.response_id[3]`, `func` at FF) |
 | Slew, load, port buffers | Liberty and SDC limits | met, 19 of 19 items |
-| Insertion delay | at most 420 ps | `pclk` 297.1 to 349.1 ps, `mclk` 241.4 to 281.6 ps at SS; at most 232.7 and 182.2 ps at FF |
-| Skew within `pclk` and `mclk` | at most 80 ps | `pclk` 52.0 ps, `mclk` 40.2 ps at SS; 38.2 and 20.5 ps at FF |
-| `scan_en` at the SE pins | the plan's windows | met; binding window `pclk` fall, 1,390.7 of 1,978 ps |
+| Insertion delay | at most 420 ps | `pclk` 299.5 to 354.9 ps, `mclk` 266.9 to 306.2 ps at SS; at most 240.8 and 203.4 ps at FF |
+| Skew within `pclk` and `mclk` | at most 80 ps | `pclk` 55.4 ps, `mclk` 39.3 ps at SS; 45.6 and 21.3 ps at FF |
+| `scan_en` at the SE pins | the plan's windows | met; binding window `pclk` fall, 1,423.7 of 1,978 ps |
 | Outline, keep-out, pin edges | 72,600 um2, the plan's edges | die 340.74 x 213.03 um, 77 of 77 in the floorplan check |
-| Static IR drop | at most 3% per rail | VDD 2.20%, VSS 2.13% |
-| DRC, LVS, equivalence, RTL | pass | DRC 3 of 3, LVS 7 of 7, equivalence 6 of 6, RTL 7 of 7 with no waiver (8 of 78,351 points by random cycles) |
-| SLVT share | at most 35% | 3.01% (3,851 of 128,005 cells) |
+| Static IR drop | at most 3% per rail | VDD 2.00%, VSS 2.13% |
+| DRC, LVS, equivalence, RTL | pass | DRC 3 of 3, LVS 7 of 7, equivalence 6 of 6, RTL 7 of 7 with no waiver (7 of 78,351 points by random cycles) |
+| SLVT share | at most 35% | 3.70% (4,762 of 128,786 cells) |
 | Scan chains | at most 1,400 flops, one domain each | 24 chains, 1,110 flops the longest, 220 of 220 items |
 | Scan shift, OCC and four-state reset simulations | pass | all 24 chains flush; OCC on the RTL, the netlist and with SDF at SS and FF; reset check on the patched RTL |
 | Bench and gate-level runs | all pass | 18 of 18 items; gate-level 24 of 24 |
 | Coverage | 90% of lines and branches | 99.7% and 99.8% |
-| Mutants | 85% of all, 70% of control | 96.7% (29 of 30) and 80% (16 of 20); 5 survivors, listed under Open. The record run at c8b500e left a sixth, in `write_order`, which the bench of f6b50d4 catches |
+| Mutants | 85% of all, 70% of control | 96.7% (29 of 30) and 80% (16 of 20); 5 survivors. One, in the mend, is caught by the bench of 072c0be, whose mutants check gave 96.7% and 85% (17 of 20) with the 4 survivors listed under Open |
 | Cycles a macroblock, `hit_cycles` | at most 240 on cache hits, at most 8; the sign-off limits hold the workload's `mb_cycles` to 240 | `mb_cycles` 225 in the workload (pan of 14 new lines a macroblock, reads answered after 8 to 16 `mclk` cycles), `hit_cycles` 8 |
 | Row opens, workload and grouping case | at most 37.5% and 18.75% | 22% and 14% |
-| Line-block changes in one bank group, writes and fills | the map's rule for each pair, in every run | met; workload shares 1% (2 of 384) and 3% (39 of 1,148), within the goals of 1% and 33% that 1.2 set |
-| Power, workload at TT | recorded | 118.3 mW |
+| Line-block changes in one bank group, writes and fills | the map's rule for each pair, in every run | met; workload shares 1% (2 of 384) and 3% (39 of 1,148), within the goals of 1% and 33% |
+| Power, workload at TT | recorded | 118.8 mW |
 | Constraint audits | pass | `sdc` 35 of 35, `exceptions` 3 of 3, `constrained` 26 of 26, `clocks` 27 of 27 |
 
 ## Closed
@@ -109,6 +123,12 @@ mutant figures below are the release run's.
   The release run at f6b50d4 gave SIGNOFF PASS with 29 checks passed,
   and `make eco2` at that commit still rebuilt R7, E1 and E2 byte for
   byte.
+- Release 1.4: the tile counts of waiting requests kept in range, with
+  `long_wait_fill` and `long_wait_picture`, which fail on the RTL of 1.3
+  and pass on 1.4, laid out as R9 with a routing repair stage
+  ([runs/r9_repair.rst](runs/r9_repair.rst)). The release run at 88ff0b1 gave SIGNOFF PASS with 29 checks passed,
+  and `make eco2` and `make r8` at that commit still rebuilt R7, E1, E2
+  and R8 byte for byte.
 - Release 1.2: the bank map of the block's own burst order, the `ID`
   version and the response fix as a functional ECO on E1 (`make eco2`),
   with nine cells added and every other cell in its place
@@ -129,19 +149,23 @@ mutant figures below are the release run's.
 - Hand-off views of each release. E2's abstract equals 1.0's byte for
   byte, and its timing models agree with flat timing within 1.75 ps per port
   group ([runs/handoff_views.rst](runs/handoff_views.rst)). R8's abstract
-  matches its routed layout.
+  matches its routed layout. `make handoff-r9` passes: R9's abstract
+  matches its routed layout, and its timing models agree with flat timing
+  within 1.3 ps in each of the 64 port group comparisons (at single ports
+  the models read up to 20.6 ps less slack).
 
 ## Open
 
-- The timing models of R8 fail the project's check against flat timing in
-  9 of 64 port groups (`make handoff-r8`): they read up to 15.6 ps less
+- The timing models of R8 (release 1.3) fail the project's check against
+  flat timing in 9 of 64 port groups (`make handoff-r8`): they read up to 15.6 ps less
   slack than flat timing in sta (AXI input hold at SS) and never more than
   0.8 ps more. The layout tool's timer, which writes them, shortens the
   delay of a cell whose inputs on one net switch together, such as a mux
   cell with the port's net on two pins, and sta does not. The same effect
   gave the port differences of up to 19.6 ps on R7
   ([runs/r8_repair.rst](runs/r8_repair.rst)).
-- The seed regression of 1.3 passes 238 of 240 simulations: at seeds 4 and
+- The seed regression of 1.4 (`make regress TREE=build/r9/src/design.json`)
+  passes 238 of 240 simulations, as that of 1.3 did: at seeds 4 and
   18 the `reset_edge` stimulus (in the `reset_apb` run) never resets `mclk`
   while `axi_awvalid` offers a transfer, and the run fails its own stimulus
   check. Sign-off's seed passes.
@@ -153,10 +177,19 @@ mutant figures below are the release run's.
   failing on 1.2; `apb_regs` can drop a real AXI error inside its settle
   window after an `mclk` reset; the slot generation is 4 bits and aliases
   after 16 updates of one slot while a request waits.
-- Mutant survivors (5 of those drawn at f6b50d4): the scheduler's `issued[1]` and
-  `stage_keep`, two mutants of the request table's clearing of a waiting
-  bit, and `alloc_valid` in the load of `row_base1`. The same sites
-  survived on R7, E1 and E2.
+- Weaknesses of the 1.4 tests: they try 16 to 240 tiles in steps of 16,
+  never 241 to 255 or more than 255; RA waits only behind a full request
+  table, never behind a busy miss entry; no run combines a long wait with
+  a slot write, so the floor of the slot write's count in `write_order` is
+  not exercised; a fill already due that waits for room in the scheduler
+  window keeps its count unchanged, which no run shows staying in range.
+- Mutant survivors (4 of those drawn at 072c0be, `signoff run
+  signoff/dpb_r9.toml --only lock,design,bench,coverage,mutants`): the
+  scheduler's `issued[1]` and `stage_keep`, the request table's clearing
+  of a waiting bit, and `alloc_valid` in the load of `row_base1`. The same
+  sites survived on R7, E1, E2 and R8. The release run at 88ff0b1 left a
+  fifth, the count floor of miss entry 1 (`dpb_pkg.sv:77`), which the bench
+  of 072c0be catches in `fill_behind_window` ([runs/r9_repair.rst](runs/r9_repair.rst)).
 - The intra and deblock responses still pause while an `mclk` reset
   restarts the block, although they need no fill. No bench run measures
   them across a restart.
@@ -181,14 +214,15 @@ mutant figures below are the release run's.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants of 1.3's patched copy, and of lock, design and bench of 1.2's, beside synthesis, placement, equivalence, the early sign-off and the floorplan check of R8; then synthesis and placement of 1.0's RTL |
+| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants of 1.4's patched copy, and of lock, design and bench of 1.2's, beside synthesis, placement, equivalence, the early sign-off and the floorplan check of R9; then synthesis and placement of 1.0's RTL |
+| `make r9` | release 1.4: the patched copy of the sources in `build/r9/src` (`make r9-src`) and the flow of R7 on it to R9 in `build/r9`, with the routing repair before the ECO rounds (`make r9-place`, `r9-check`, `r9-equiv` for placement, its floorplan check and its equivalence) |
 | `make r8` | release 1.3: the patched copy of the sources in `build/r8/src` (`make r8-src`) and the flow of R7 on it to R8 in `build/r8` (`make r8-place`, `r8-check`, `r8-equiv` for placement, its floorplan check and its equivalence) |
 | `make gds` | the flow of 1.0 to R7 (`make synth`, `floorplan`, `place`, `cts`, `route`, `eco` for single stages) |
 | `make eco1`, `make eco2` | the ECO of 1.1 on R7 in `build/eco1`, and of 1.2 on E1 in `build/eco2` |
 | `make eco2-report`, `make eco2-equiv` | the ECO report of 1.2 (cells, nets, slack before and after), and the equivalence of E2's netlist with the patched RTL |
-| `make signoff-r8`, `make signoff`, `make signoff-eco1`, `make signoff-eco2` | the full sign-off of a release with the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
-| `make handoff-r8`, `make handoff`, `make handoff-eco1`, `make handoff-eco2` | the hand-off views of a release and their checks |
-| `make regress` | every bench run on seeds 1 to 20 (`SEEDS=`), on the tree of 1.2 or another (`TREE=`, for example `build/r8/src/design.json`) |
+| `make signoff-r9`, `make signoff-r8`, `make signoff`, `make signoff-eco1`, `make signoff-eco2` | the full sign-off of a release with the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make handoff-r9`, `make handoff-r8`, `make handoff`, `make handoff-eco1`, `make handoff-eco2` | the hand-off views of a release and their checks |
+| `make regress` | every bench run on seeds 1 to 20 (`SEEDS=`), on the tree of 1.2 or another (`TREE=`, for example `build/r9/src/design.json`) |
 
 Make `build/` a link to a folder of your own (for example under
 `/var/cache`) before the first run. Run one full sign-off at a time.
