@@ -40,7 +40,11 @@ Every project script in it passed: the clock report at SS and FF, the scan
 enable report, the floorplan check, the scan chain check, the SLVT check,
 the scan shift simulation, the OCC simulations of the RTL, the netlist and
 the SDF at SS and FF, and the four-state reset check. Its figures are the
-``dpb_r9`` rows of ``runs/signoff.csv``, committed as 88ff0b1. The commit between adds a bench case that catches a mutant the run left alive, and its run record; it changes neither the RTL, the constraints nor the layout scripts.
+``dpb_r9`` rows of ``runs/signoff.csv``, committed as 88ff0b1. The commit
+between adds a bench case aimed at a mutant that the run left alive, and
+its run record; it changes neither the RTL, the constraints nor the layout
+scripts. A later commit (072c0be) changes the case so that it catches the
+mutant.
 
 The release run, ``signoff run signoff/dpb_r9.toml --release`` on R9 in
 the same checkout brought to 88ff0b1, gave SIGNOFF PASS with 29 checks

@@ -78,16 +78,20 @@ them as they are.
 Figures come from `make signoff-r9 SIGNOFF_ARGS="--record -j 8"` in a
 clean checkout of 5e57fc0 with an empty build folder, which rebuilt R9
 (DEF MD5 c234dd38, equal byte for byte to the earlier build) and ran the
-sign-off and every project script in 1 hour 30 minutes. It ended SIGNOFF PASS with
-28 checks passed, every project script passed, and its figures are the
-`dpb_r9` rows of [runs/signoff.csv](runs/signoff.csv), committed as
-88ff0b1. The commit between adds a bench case that catches a mutant the run left alive, and its run record; it changes neither the RTL, the constraints nor the layout scripts. The release run on 88ff0b1, `signoff run
-signoff/dpb_r9.toml --release` on R9 in the same checkout, gave SIGNOFF PASS with 29 checks passed in 61 minutes, and its record check
-found all 23 figures equal to the rows. The
-mutant figures below are the release run's. No target or goal of release
-1.3 was relaxed. Against R8, setup slack fell from +35.4 to +30.1 ps, hold
-slack from +15.2 to +14.8 ps, `pclk` skew rose from 52.0 to 55.4 ps at SS
-and the SLVT share from 3.01% to 3.70%, each within its limit.
+sign-off and every project script in 1 hour 30 minutes. It ended SIGNOFF
+PASS with 28 checks passed, every project script passed, and its figures
+are the `dpb_r9` rows of [runs/signoff.csv](runs/signoff.csv), committed as
+88ff0b1. The commit between adds a bench case aimed at a mutant that the
+run left alive, and its run record; it changes neither the RTL, the
+constraints nor the layout scripts. The release run on 88ff0b1, `signoff
+run signoff/dpb_r9.toml --release` on R9 in the same checkout, gave SIGNOFF
+PASS with 29 checks passed in 61 minutes, and its record check found all 23
+figures equal to the rows. The commits after 88ff0b1 change that bench case
+so that it catches the mutant (072c0be), and documents. The mutant figures
+below are the release run's. No target or goal of release 1.3 was relaxed.
+Against R8, setup slack fell from +35.4 to +30.1 ps, hold slack from +15.2
+to +14.8 ps, `pclk` skew rose from 52.0 to 55.4 ps at SS and the SLVT share
+from 3.01% to 3.70%, each within its limit.
 
 | Target | Limit | Measured on R9 |
 |---|---|---|
