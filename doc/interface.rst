@@ -401,7 +401,9 @@ for the macroblock's slot has been looked up (for any slot, if a slot write
 has reached ``pclk`` since that request was accepted), and every fill of its
 line block for such a request has returned. Requests for other slots hold
 no tile write, unless a slot write has reached ``pclk`` since they were
-accepted. While such a request waits, for
+accepted, but tiles leave the write-back FIFO in the order they were
+accepted, so a tile that waits also holds every tile accepted after it.
+While such a request waits, for
 example behind responses that ``ref_rsp_ready`` holds back, ``rec_ready``
 falls once the write-back FIFO holds 32 tiles.
 
@@ -509,9 +511,9 @@ Ordering rules:
   ``IRQ_STATUS.RD_ERR`` and counts in ``RD_ERR_COUNT``. A write response
   other than OKAY sets ``IRQ_STATUS.WR_ERR`` and counts in ``WR_ERR_COUNT``;
   the tile is not written again, unless an ``mclk`` reset writes it again as
-  the Resets section gives (the tiles that, 5 ``mclk`` cycles before
-  ``mclk_rst_n`` fell, had no B response or lay behind an older tile without
-  one).
+  the Resets section gives (the tiles not yet freed 5 ``mclk`` cycles
+  before ``mclk_rst_n`` fell; a tile is freed once it and every older tile
+  have their B response, at most one tile per ``mclk`` cycle).
 
 Burst scheduling
 ~~~~~~~~~~~~~~~~
@@ -867,10 +869,11 @@ leaves an AXI transaction half done.
        FIFO still holds. Entries are freed in order after their B response,
        and the restart starts from the ``pclk`` side's copy of the free
        pointer, which trails the memory side. So the tiles written again,
-       with the same data, are the tiles that, 5 ``mclk`` cycles before
-       ``mclk_rst_n`` fell, had no B response or lay behind an older tile
-       without one. The ``pclk`` input ports see backpressure meanwhile, and
-       reference responses whose lines are cached go on.
+       with the same data, are the tiles not yet freed 5 ``mclk`` cycles
+       before ``mclk_rst_n`` fell; a tile is freed once it and every older
+       tile have their B response, at most one tile per ``mclk`` cycle. The
+       ``pclk`` input ports see backpressure meanwhile, and reference
+       responses whose lines are cached go on.
    * - ``apb_rst_n``
      - Returns every register to its reset value and clears ``apb_irq``.
      - The ``pclk`` slot table keeps its entries until a new slot write

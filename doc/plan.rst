@@ -224,8 +224,9 @@ four beats make two. ``tile_seq`` counts tiles whose last byte has been
 accepted, and tiles enter ``wb_fifo`` in that order. The scheduler may issue
 them in another order, so each write entry holds its FIFO index and W data is
 read by that index. An entry is freed when its B response has arrived and
-every earlier entry has been freed, so an ``mclk`` restart can write again
-every tile that has no B.
+every earlier entry has been freed, at most one entry per ``mclk`` cycle,
+so an ``mclk`` restart writes again every tile not yet freed, whether or not
+its B has arrived.
 
 Memories
 --------
