@@ -399,6 +399,54 @@ scan-en-r9: r9
 handoff-r9: r9
 	$(call run_handoff,$(R9))
 
+# Release 1.5: the slot generation of waiting requests made safe from
+# wrapping, laid out anew as R10 by the same flow in its own folder. The
+# sources are a copy with the patches of 1.1 to 1.5 applied.
+R10 ?= build/r10
+R10_PATCHES = $(R9_PATCHES) eco/rtl5.patch eco/bench5.patch
+R10_SRC = $(R10)/src
+R10_SOURCES = $(R10_PATCHES) scripts/eco_copy.py design.json $(sort $(shell find rtl model tb tests -type f))
+R10_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("$(R10_SRC)/design.json"))["files"]))')
+
+.PHONY: r10 r10-src r10-place r10-route r10-check r10-equiv signoff-r10 handoff-r10 scan-en-r10
+
+r10-src: $(R10_SRC)/design.json
+
+$(R10)/src.key: FORCE
+	$(call stage_key,$(R10_SOURCES))
+
+$(R10_SRC)/design.json: $(R10)/src.key
+	python3 scripts/eco_copy.py --out $(R10_SRC) $(R10_PATCHES)
+
+# Every stage of the flow, on the patched RTL
+r10: $(R10_SRC)/design.json
+	$(MAKE) gds BUILD=$(R10) RTL_FILES="$(R10_FILES)"
+
+r10-place: $(R10_SRC)/design.json
+	$(MAKE) place BUILD=$(R10) RTL_FILES="$(R10_FILES)"
+
+r10-route: $(R10_SRC)/design.json
+	$(MAKE) route BUILD=$(R10) RTL_FILES="$(R10_FILES)"
+
+# The floorplan and scan check of the placed R10
+r10-check: $(R10_SRC)/design.json
+	$(MAKE) check BUILD=$(R10) RTL_FILES="$(R10_FILES)"
+
+# Equivalence of the placed netlist of R10 with the patched RTL
+r10-equiv: $(R10_SRC)/design.json
+	$(MAKE) equiv BUILD=$(R10) RTL_FILES="$(R10_FILES)"
+
+# Sign-off of R10 with the project's own checks, the four-state check on the
+# patched RTL
+signoff-r10: r10
+	$(call run_signoff,signoff/dpb_r10.toml,$(R10),,--rtl $(R10_SRC)/rtl --design $(R10_SRC)/design.json)
+
+scan-en-r10: r10
+	$(call scan_en_report,$(R10))
+
+handoff-r10: r10
+	$(call run_handoff,$(R10))
+
 # Every bench run on seeds 1 to SEEDS of one source tree, outside CI. TREE
 # names the tree's design.json, for example $(ECO2_SRC)/design.json after
 # make eco2-src.
