@@ -610,3 +610,18 @@ which are recorded under runs/.
      - ``test=hazards`` (its third test, ``long_wait_picture``)
      - 1.3: fails (reference data mismatch, the new picture's samples).
        1.4: pass (``runs/r9_repair.rst``)
+   * - IM-28
+     - A request waits for its lookup behind held responses while its slot
+       is committed 16 times (or 32, or changed 16 times by commits and new
+       pictures). The 4-bit slot generation has come round to the
+       request's own, so its fill is not marked stale, the line of the old
+       frame is installed, and a request accepted after the commits hits it
+       and returns the old planes.
+     - high
+     - Release 1.5: each request waiting for its lookup carries a stale
+       flag, set when its slot changes, which joins the tag. A stale
+       request never hits a current line, and lines allocated by its misses
+       match only its own lookups and are never installed.
+     - ``test=slot_reprogram`` (its third test, ``generation_wrap_wait``)
+     - 1.4: fails at 16 and 32 commits and at 14 commits with two
+       pictures (the later request returns the old planes). 1.5: pass

@@ -55,7 +55,7 @@ north ``ref_rsp_`` port. The write-back path runs from ``rec_`` through
    * - ``tag_array``
      - pclk
      - 16 sets x 4 ways, four line lookups a cycle, pseudo-LRU. A tag holds
-       the line address and the slot generation.
+       the line address, the slot generation and the stale flag.
      - Compare and way select in one cycle. 64 tags in flops.
    * - ``miss_ctrl``
      - pclk
@@ -214,6 +214,16 @@ Each slot has a 4-bit generation (``GEN_BITS``) that is part of every tag and
 every fill. A fill whose generation is stale still serves the requests that
 wait on it but is not installed, so no request is left waiting after a slot
 update, a new picture or ``CTRL.FLUSH``.
+
+The generation comes round again after 16 changes of a slot, and a request
+can wait through any number of them. Each request waiting for its lookup
+therefore carries a stale flag, which ``ref_front`` sets when the request's
+slot changes and which joins the tag next to the generation. A stale
+request never hits a line of the current frame, and its misses allocate
+lines that no other request can hit. Its fills are never installed, and
+``tag_array`` closes its pending lines when the next request starts its
+lookups. ``miss_ctrl`` takes the flag, and a change of the slot in the
+lookup cycle, as the fill's stale mark, in place of comparing generations.
 
 Write-back path
 ~~~~~~~~~~~~~~~

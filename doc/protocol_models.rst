@@ -242,7 +242,9 @@ cover it in the testbench:
   other than ``wb_fifo`` restarts empty on both sides at once;
 - a line block holds one tile, so reads are held only against writes of
   that tile;
-- the slot generation is bumped once, so its wrap is not checked;
+- the slot generation is bumped once and never wraps, and the stale flag
+  that the RTL adds to the tag of a request whose slot changed while it
+  waited is not modeled;
 - AXI error responses are not modeled, so a line that is not kept after an
   R error is not checked;
 - the pipeline model has one set and one lookup per cycle, and its fills
