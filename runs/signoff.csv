@@ -66,6 +66,29 @@ dpb_eco2,setup_slack_ns,0.040625
 dpb_eco2,synth_cells,105424
 dpb_eco2,timed_endpoints,157318
 dpb_eco2,wire_length_um,1.07864e+06
+dpb_r10,bench_fill_group_stay_percent,3
+dpb_r10,bench_grouped_row_open_percent,14
+dpb_r10,bench_grouped_slow_row_open_percent,21
+dpb_r10,bench_hit_cycles,8
+dpb_r10,bench_mb_cycles,225
+dpb_r10,bench_queue_cycles,129
+dpb_r10,bench_queue_max_cycles,207
+dpb_r10,bench_read_row_open_percent,80
+dpb_r10,bench_write_group_stay_percent,1
+dpb_r10,bench_write_row_open_percent,22
+dpb_r10,cell_area_um2,19433.8
+dpb_r10,core_area_um2,71396.4
+dpb_r10,die_area_um2,72587.8
+dpb_r10,excepted_endpoints,18394
+dpb_r10,exceptions,29
+dpb_r10,hold_slack_ns,0.011888
+dpb_r10,max_delays_ns,1.8
+dpb_r10,period_ns,1
+dpb_r10,power_mw,118.997
+dpb_r10,setup_slack_ns,0.022553
+dpb_r10,synth_cells,106870
+dpb_r10,timed_endpoints,159634
+dpb_r10,wire_length_um,1.08861e+06
 dpb_r8,bench_fill_group_stay_percent,3
 dpb_r8,bench_grouped_row_open_percent,14
 dpb_r8,bench_grouped_slow_row_open_percent,21
