@@ -18,7 +18,8 @@ sign-off figures of the sections up to "Release 1.1". Release 1.3 is a new
 layout run, R8, with the same outline, keep-out, supply pins and PLL clock
 pins but new pin positions within the same edge groups, and its own clock
 insertion and drop. The section "Release 1.3" gives R8's figures, which
-replace R7's for that release.
+replace R7's for that release. Releases 1.4 and 1.5 are new layout runs in
+the same way, R9 and R10, with their figures in their own sections.
 
 Outline
 -------
@@ -950,6 +951,193 @@ them shortens the delay of a cell whose inputs on one net switch together.
 No group reads more than 0.3 ps more slack than flat timing. Replace the netlist, SPEF, GDS, abstract
 and models of 1.3 with those of 1.4, and take the pin positions from the
 new abstract.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps the DRAM map, the ``ID`` and the port behaviour of 1.4.
+It mends the cache for a reference request that waits for its lookup, for
+example while ``ref_rsp_ready`` stays low, while its slot is changed 16
+times or a multiple of 16 by slot writes and new pictures. In 1.4 such a
+request kept its old frame in the cache, and a request for the same block
+accepted after the changes returned the old frame. A request now returns
+the frame that its slot held when it was accepted, however many changes
+come while it waits. Two requests whose slot changed while they waited no
+longer share a fill, so such requests can cost one line fill more each.
+
+Its layout R10 is a new run of the flow of R7 on the patched RTL, with the
+same floorplan. The outline, the keep-out, the supply pins and the PLL
+clock pins (``pclk`` at x = 291.852 um, ``mclk`` at 291.756 um) are those
+of R7 to R9, and the floorplan check passed 77 of 77 items on R10. Every
+pin keeps its edge, layer and group, but pins lie at positions of their
+own along the edge, so your floorplan's pin access and the abstract must
+be those of R10. The group spans of R10 (``scripts/pin_groups.py`` on
+R10's ``final.def``):
+
+.. list-table:: Pin groups of run R10
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins (in / out)
+     - Span along the edge (um)
+   * - North, M5
+     - Reference request
+     - 65 / 1
+     - x 2.028 to 79.308
+   * - North, M5
+     - Reference response
+     - 1 / 266
+     - x 17.964 to 74.892
+   * - North, M5
+     - Intra neighbor response
+     - 1 / 321
+     - x 104.652 to 156.492
+   * - North, M5
+     - Intra neighbor request
+     - 9 / 1
+     - x 152.172 to 154.092
+   * - North, M5
+     - Reconstructed macroblocks
+     - 279 / 1
+     - x 156.588 to 221.580
+   * - North, M5
+     - Deblock read response
+     - 1 / 242
+     - x 221.676 to 244.908
+   * - North, M5
+     - Deblock write
+     - 250 / 1
+     - x 259.980 to 284.940
+   * - North, M5
+     - Deblock read request
+     - 9 / 1
+     - x 266.508 to 268.044
+   * - South, M5
+     - R
+     - 260 / 1
+     - x 18.348 to 99.948
+   * - South, M5
+     - W
+     - 1 / 258
+     - x 57.324 to 130.956
+   * - South, M5
+     - AW
+     - 1 / 46
+     - x 132.684 to 219.948
+   * - South, M5
+     - B
+     - 8 / 1
+     - x 151.788 to 195.756
+   * - South, M5
+     - AR
+     - 1 / 41
+     - x 133.356 to 219.756
+   * - South, M5
+     - Fixed fields
+     - 0 / 63
+     - x 36.876 to 132.588
+   * - South, M5
+     - Read ID
+     - 5 / 0
+     - x 2.028 to 289.644
+   * - West, M4
+     - APB
+     - 47 / 35
+     - y 150.156 to 210.252
+   * - West, M4
+     - APB clock and reset
+     - 2 / 0
+     - ``apb_clk`` y 149.964, ``apb_rst_n`` 151.596
+   * - West, M4
+     - Pixel reset
+     - 1 / 0
+     - y 150.060
+   * - West, M4
+     - Scan inputs
+     - 24 / 0
+     - y 2.028 to 65.868
+   * - West, M4
+     - Scan outputs
+     - 0 / 24
+     - y 43.116 to 46.956
+   * - West, M4
+     - Test controls and clock
+     - 3 / 0
+     - ``scan_clk`` y 59.820, ``scan_en`` 57.132, ``test_mode`` 64.908
+   * - West, M4
+     - Memory reset
+     - 1 / 0
+     - y 60.780
+
+The north groups still follow one another from west to east in the order
+``ref_``, ``ngb_``, ``rec_``, ``dbk_``, and all AXI pins lie between 2.0
+and 289.7 um.
+
+.. list-table:: Insertion delay from the pin, run R10 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest, clock report
+     - Latest, clock report
+     - Rising edge, flow report
+     - Mean at the port registers
+   * - ``pclk``
+     - SS
+     - 317.3
+     - 377.2
+     - 323.9 to 350.2
+     - 346.5
+   * - ``pclk``
+     - FF
+     - 213.4
+     - 259.1
+     - 217.8 to 240.6
+     - 232.9
+   * - ``mclk``
+     - SS
+     - 263.1
+     - 304.0
+     - 269.6 to 288.9
+     - 285.6
+   * - ``mclk``
+     - FF
+     - 175.2
+     - 198.1
+     - 178.6 to 193.1
+     - 190.9
+   * - ``apb_clk``
+     - SS
+     -
+     -
+     -
+     - 200.1
+   * - ``apb_clk``
+     - FF
+     -
+     -
+     -
+     - 130.8
+
+The columns come from the same reports as for R8. The clock report gives
+60.0 ps of skew on ``pclk`` and 40.9 ps on ``mclk`` at SS, and 45.7 ps and
+22.9 ps at FF. The sign-off IR check measured VDD 2.00% (14.0 mV) and VSS
+2.13% (14.9 mV) with the macro loads given under "Power". The port budgets
+are those of "Port budgets".
+
+``make handoff-r10`` builds the views of R10 into ``build/r10/handoff``.
+Its abstract matches R10's routed layout. Its timing models read less
+slack than flat timing of the netlist by more than the check's 3 ps in 2
+of 64 port group comparisons, AXI input hold at FF in ``func`` (3.95 ps)
+and ``capture`` (5.24 ps), and the check fails. At single ports they read
+up to 10.0 ps less hold slack at the ``axi_rdata`` inputs, since the timer
+that writes them shortens the delay of a cell whose inputs on one net
+switch together. No group reads more than 0.3 ps more slack than flat
+timing, and no single port more than 3.5 ps (``ref_req_ready`` output
+setup at SS in ``capture``). The models are therefore pessimistic for AXI input hold at FF.
+Replace the netlist, SPEF, GDS, abstract and models of 1.4 with those of
+1.5, and take the pin positions from the new abstract.
 
 What the views do not cover
 ---------------------------

@@ -192,6 +192,18 @@ stage did not produce the figure.
      - 24 (router), 0 after the routing repair
      - 19,283 (sign-off)
      - 128,786
+   * - R10
+     - 229f6d1 (patched copy of 1.5, the stale flag of waiting requests);
+       rebuilt from a clean checkout of 68dbcdb with an equal DEF
+     - new layout run with the flow of R7, routed, ECO, extracted
+     - SS +20.2 / +118.3 / +679.5; FF +221.2 / +339.5 / +739.3 (flow's
+       ECO report, func round)
+     - 0
+     - FF +15.4 (pclk), +17.1 (mclk)
+     - 1 track on 1 gcell edge (global route)
+     - 0
+     - 19,434 (sign-off)
+     - 128,759
 
 Records:
 
@@ -231,3 +243,6 @@ Records:
 - ``r9_repair.rst``: run R9, the tile counts of waiting requests kept in
   range in release 1.4, its two tests, the routing repair of eight nets at
   a write-back register file, and the sign-off runs of release 1.4.
+- ``r10_stale_flag.rst``: run R10, the stale flag of requests that wait
+  through changes of their slot, its test, its layout, its sign-off runs
+  and the timing models of R10.
