@@ -1,6 +1,142 @@
 Malachite-DPB release notes
 ===========================
 
+Release 1.5
+-----------
+
+Release 1.5 is the block at commit c561a16, layout R10. It keeps the DRAM
+map, the ``ID`` and the features of 1.4 and mends one place where the RTL
+of 1.4 breaks "Malachite-DPB interface". Cache tags and fills carry the
+4-bit generation of the request's slot, taken when the request is accepted,
+and a slot write or a new picture in the slot advances it. A request that
+waited for its lookup, for example while ``ref_rsp_ready`` stayed low,
+through 16 changes of its slot (or 32, or any multiple) carried the slot's
+current generation again. Its fill of the old frame was then kept in the
+cache, and a request accepted after the changes returned the old planes.
+
+Every request that waits for its lookup now carries a stale flag, set when
+its slot changes, which joins the tag beside the generation. A stale
+request never hits a line of the current frame, the lines that its misses
+allocate serve only that request and are never kept, and the fill's stale
+mark comes from the flag rather than from comparing generations. For fewer
+than 16 changes the block behaves as 1.4 did, except that two requests
+whose slot changed while they waited no longer share a fill.
+``eco/rtl5.patch`` and ``eco/bench5.patch`` apply to a copy on top of the
+patches of 1.1 to 1.4, and ``make r10`` builds R10 from it, by the flow of
+R7 with the same floorplan. Detailed routing of R10 left no violation, so
+R10 has no routing repair stage. The test ``generation_wrap_wait`` fails on
+the RTL of 1.4 and passes on 1.5 ("Run R10: stale flag for requests that
+wait through slot changes" under runs/).
+
+Sign-off
+~~~~~~~~
+
+``make signoff-r10 SIGNOFF_ARGS="--record -j 8"`` in a clean checkout of
+68dbcdb with an empty build folder rebuilt R10 equal byte for byte to its
+earlier build and gave SIGNOFF PASS with 28 checks passed and none failing.
+Every project script in it passed: the clock report at SS and FF, the scan
+enable report, the floorplan check, the scan chain check, the SLVT check,
+the scan shift simulation, the OCC simulations of the RTL, the netlist and
+the SDF at SS and FF, and the four-state reset check. Its figures are the
+``dpb_r10`` rows of ``runs/signoff.csv``, committed as c561a16.
+
+The release run, ``signoff run signoff/dpb_r10.toml --release`` on R10 in
+the same checkout brought to c561a16, gave SIGNOFF PASS with 29 checks
+passed and none failing, in 71 minutes on eight jobs. The record check
+found each of the 23 figures equal to its row. Nothing is pending. Release
+1.5 is signed off. In a clean checkout of c561a16, ``make eco2``, ``make
+r8`` and ``make r9`` rebuilt R7, E1, E2, R8 and R9 with DEFs equal byte for
+byte to the released layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (R10)
+     - Release 1.4 (R9)
+   * - Worst setup, every mode and corner
+     - +22.6 ps
+     - +30.1 ps
+   * - Worst hold, every mode and corner
+     - +11.9 ps
+     - +14.8 ps
+   * - Clock skew at SS, ``pclk`` and ``mclk``
+     - 60.0 ps, 40.9 ps
+     - 55.4 ps, 39.3 ps
+   * - Static IR drop
+     - 2.00% (VDD), 2.13% (VSS)
+     - 2.00% (VDD), 2.13% (VSS)
+   * - Cells after routing, SLVT share
+     - 128,759, 3.98%
+     - 128,786, 3.70%
+   * - RTL check
+     - 7 of 7, no waiver
+     - 7 of 7, no waiver
+   * - Mutants caught, all and control
+     - 93.3%, 85.0% (5 survivors)
+     - 96.7%, 80.0% (5 survivors)
+   * - Coverage, lines and branches
+     - 99.7%, 99.8%
+     - 99.7%, 99.8%
+   * - Bench, ``mb_cycles`` and ``hit_cycles``
+     - 225, 8
+     - 225, 8
+   * - Row opens, workload and grouping case
+     - 22%, 14%
+     - 22%, 14%
+   * - Line-block changes that stay in one bank group, writes and fills
+     - 1%, 3%
+     - 1%, 3%
+
+Every figure is within its limit, and no target or goal of 1.4 was
+relaxed. Setup and hold slack, ``pclk`` skew and the SLVT share moved with
+the new layout; the worst setup and hold paths start at input ports and
+run through no logic that the mend changed.
+
+Seed regression
+~~~~~~~~~~~~~~~
+
+``make regress TREE=build/r10/src/design.json`` ran the 12 runs of the
+bench of 1.5 on seeds 1 to 20: 238 of 240 simulations pass, and
+``slot_reprogram``, which holds ``generation_wrap_wait``, passes at all 20.
+``reset_apb`` fails at seeds 4 and 18 on the bench's own stimulus check of
+``reset_edge``, as on 1.3 and 1.4. The miss is listed below.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make handoff-r10`` builds the same views as 1.0 from R10, in
+``build/r10/handoff``. The abstract matches R10's routed layout; it differs
+from that of 1.4, since R10's pins moved, so the chip's floorplan must take
+it. The check of the timing models against flat timing fails in 2 of 64
+port group comparisons, AXI input hold at FF in ``func`` and ``capture``,
+where the models read 3.95 and 5.24 ps less slack than flat timing. The
+models are pessimistic there, by the effect that failed the same check on
+R8.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The timing models of R10 fail their check in 2 of 64 groups, as above.
+- ``generation_wrap_wait`` tries one request shape, update counts near 16
+  and 32, and at most two new pictures a trial, never in place of every
+  commit. No reset, flush or change of ``ref_rsp_ready`` comes during the
+  commits, the planes' samples are the same at every seed, and the test
+  relies on the full request table to keep R0 waiting for its lookup
+  without observing it.
+- Two requests whose slot changed while they waited no longer share a
+  fill. No run measures what that costs.
+- Mutant survivors: 5 of the 30 drawn in the record run. Four are at
+  sites that survived on earlier layouts (the scheduler's ``issued[1]``
+  and ``stage_keep``, two of the request table's clearing of a waiting
+  bit). The fifth holds the slot generation constant, which the stale flag
+  makes invisible at the ports, by reasoning that no tool has checked.
+- The stimulus of ``reset_edge`` does not reach an ``mclk`` reset with
+  ``axi_awvalid`` high at every seed (seeds 4 and 18 of 20 miss it and the
+  run fails).
+- The limitations of 1.4 remain (see below), except the mutant survivor
+  list, which the above replaces.
+
 Release 1.4
 -----------
 

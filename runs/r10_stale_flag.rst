@@ -215,3 +215,20 @@ group's worst, so the group passed. On R10 the flat group worst is
 No group reads more than 0.3 ps more slack in the models than in flat
 timing; the largest single port on that side is ``ref_req_ready`` (output
 setup at SS in ``capture``, 3.5 ps).
+
+Release run and earlier layouts
+-------------------------------
+
+``signoff run signoff/dpb_r10.toml --release`` on R10, in the record run's
+checkout brought to c561a16 (the commit of the ``dpb_r10`` rows), ran from
+04:46 to 05:58 on eight jobs::
+
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS dpb_r10: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutants check left the same five survivors. In a separate clean
+checkout of c561a16, ``make eco2``, ``make r8`` and ``make r9`` rebuilt R7,
+E1, E2, R8 and R9 with DEFs equal byte for byte to the released layouts
+(MD5 cfd9719e, 36a2fd83, 4203e43b, dc08f8d5 and c234dd38). CI
+(``.ci/run``) passed on 51b4db8 in 1,024 s at 4 layout threads, beside the
+release run.

@@ -7,15 +7,16 @@ compensation, holds the intra and deblocking neighbor lines of one macroblock
 row, and writes reconstructed macroblocks back over AXI4. One block serves
 DCI 4K at 120 frames/s in 4:2:0 or 4:2:2 at 8 or 10 bits. It is one flat
 hard block in ASAP7 with a 1.0 GHz pixel clock and an 800 MHz memory clock,
-ten SRAM macros and 128,800 cells after routing (layout R9 of release 1.4).
+ten SRAM macros and 128,800 cells after routing (layout R10 of release 1.5).
 
-![Floorplan of layout R9: the macro row of the reference cache, intra and deblock line macros, the write-back register files in the south band, cells coloured by the clock of the registers they feed, the pclk trunk with its four taps, the mclk trunk, the PLL keep-out and the pin edges](doc/images/dpb_r9.png)
+![Floorplan of layout R10: the macro row of the reference cache, intra and deblock line macros, the write-back register files in the south band, cells coloured by the clock of the registers they feed, the pclk trunk with its four taps, the mclk trunk, the PLL keep-out and the pin edges](doc/images/dpb_r10.png)
 
-`scripts/floorplan_picture.py` draws the picture from the routed DEF of R9
-(`PLATFORM_DIR=... DEF=build/r9/final.def IMAGE=doc/images/dpb_r9.png`
+`scripts/floorplan_picture.py` draws the picture from the routed DEF of R10
+(`PLATFORM_DIR=... DEF=build/r10/final.def IMAGE=doc/images/dpb_r10.png`
 with KLayout's Python). [doc/images/dpb_floorplan.png](doc/images/dpb_floorplan.png)
 shows R7 of release 1.0, [doc/images/dpb_eco2.png](doc/images/dpb_eco2.png)
-the ECO of 1.2, and [doc/images/dpb_r8.png](doc/images/dpb_r8.png) R8 of 1.3.
+the ECO of 1.2, [doc/images/dpb_r8.png](doc/images/dpb_r8.png) R8 of 1.3,
+and [doc/images/dpb_r9.png](doc/images/dpb_r9.png) R9 of 1.4.
 
 ## Releases
 
@@ -26,6 +27,7 @@ the ECO of 1.2, and [doc/images/dpb_r8.png](doc/images/dpb_r8.png) R8 of 1.3.
 | 1.2 | 2886e4f | E2, a functional ECO on E1 | signed off: SIGNOFF PASS in the release run |
 | 1.3 | f6b50d4 | R8, a new layout run of the repaired RTL (`make r8`) | signed off: SIGNOFF PASS in the release run |
 | 1.4 | 88ff0b1 | R9, a new layout run of the RTL of 1.3 with the tile counts kept in range (`make r9`) | signed off: SIGNOFF PASS in the release run |
+| 1.5 | c561a16 | R10, a new layout run of the RTL of 1.4 with the stale flag of waiting requests (`make r10`) | signed off: SIGNOFF PASS in the release run |
 
 The RTL checks of the sign-off of 1.0, 1.1 and 1.2 waived the burst
 scheduler's `addr`, `depend`, `hit` and `update_` registers and the AXI
@@ -64,56 +66,66 @@ flow of R7 on the patched RTL, with the same floorplan, and with one stage
 more that routes again the eight nets that detailed routing left with
 shorts. See [runs/r9_repair.rst](runs/r9_repair.rst).
 
+Release 1.5 keeps the map, `ID` and features of 1.4 and mends the cache's
+use of the 4-bit slot generation. A request that waited for its lookup
+while its slot was committed 16 times (or 32, or changed 16 times by
+commits and new pictures) carried the slot's current generation again, so
+its fill of the old frame was kept in the cache and a later request for the
+same block returned the old planes. Each waiting request now carries a
+stale flag, set when its slot changes, which joins the tag: a stale request
+never hits a current line, and the lines that it allocates serve it alone
+and are never kept. R10 is a new run of the flow of R7 on the patched RTL,
+with the same floorplan; detailed routing left no violation, so it needs no
+routing repair. See [runs/r10_stale_flag.rst](runs/r10_stale_flag.rst).
+
 The RTL, constraints and scripts of every release stay on main, outside CI
 except where the table under "Using the repository" says. `make gds` builds
-R7, `make eco1` E1 on R7, `make eco2` E2 on E1, `make r8` R8 and `make r9`
-R9. In a clean checkout of 88ff0b1, `make eco2` rebuilt R7, E1 and E2
-and `make r8` rebuilt R8, each with a DEF equal byte for byte to that of
-the released layout (MD5 cfd9719e, 36a2fd83, 4203e43b and dc08f8d5).
-Their scripts and patches run at that commit and at later ones that leave
-them as they are.
+R7, `make eco1` E1 on R7, `make eco2` E2 on E1, `make r8` R8, `make r9`
+R9 and `make r10` R10. In a clean checkout of c561a16, `make eco2` rebuilt
+R7, E1 and E2, `make r8` rebuilt R8 and `make r9` rebuilt R9, each with a
+DEF equal byte for byte to that of the released layout (MD5 cfd9719e,
+36a2fd83, 4203e43b, dc08f8d5 and c234dd38). Their scripts and patches run
+at that commit and at later ones that leave them as they are.
 
-## Targets and results of release 1.4
+## Targets and results of release 1.5
 
-Figures come from `make signoff-r9 SIGNOFF_ARGS="--record -j 8"` in a
-clean checkout of 5e57fc0 with an empty build folder, which rebuilt R9
-(DEF MD5 c234dd38, equal byte for byte to the earlier build) and ran the
-sign-off and every project script in 1 hour 30 minutes. It ended SIGNOFF
+Figures come from `make signoff-r10 SIGNOFF_ARGS="--record -j 8"` in a
+clean checkout of 68dbcdb with an empty build folder, which rebuilt R10
+(DEF MD5 53c6027c, equal byte for byte to the earlier build) and ran the
+sign-off and every project script in 1 hour 35 minutes. It ended SIGNOFF
 PASS with 28 checks passed, every project script passed, and its figures
-are the `dpb_r9` rows of [runs/signoff.csv](runs/signoff.csv), committed as
-88ff0b1. The commit between adds a bench case aimed at a mutant that the
-run left alive, and its run record; it changes neither the RTL, the
-constraints nor the layout scripts. The release run on 88ff0b1, `signoff
-run signoff/dpb_r9.toml --release` on R9 in the same checkout, gave SIGNOFF
-PASS with 29 checks passed in 61 minutes, and its record check found all 23
-figures equal to the rows. The commits after 88ff0b1 change that bench case
-so that it catches the mutant (072c0be), and documents. The mutant figures
-below are the release run's. No target or goal of release 1.3 was relaxed.
-Against R8, setup slack fell from +35.4 to +30.1 ps, hold slack from +15.2
-to +14.8 ps, `pclk` skew rose from 52.0 to 55.4 ps at SS and the SLVT share
-from 3.01% to 3.70%, each within its limit.
+are the `dpb_r10` rows of [runs/signoff.csv](runs/signoff.csv), committed
+as c561a16. The release run on c561a16, `signoff run signoff/dpb_r10.toml
+--release` on R10 in the same checkout, gave SIGNOFF PASS with 29 checks
+passed in 71 minutes, and its record check found all 23 figures equal to
+the rows. The commits after c561a16 change documents only. No target or
+goal of release 1.4 was relaxed. Against R9, setup slack fell from +30.1 to
++22.6 ps and hold slack from +14.8 to +11.9 ps (both on port paths that the
+mend does not touch), `pclk` skew at SS rose from 55.4 to 60.0 ps, the
+latest `pclk` insertion from 354.9 to 377.2 ps and the SLVT share from
+3.70% to 3.98%, each within its limit.
 
-| Target | Limit | Measured on R9 |
+| Target | Limit | Measured on R10 |
 |---|---|---|
-| Setup, `func`, `shift`, `capture` at SS, TT, FF | met | met in 57 of 57 items; worst +30.1 ps (`dbk_wr_valid` to `u_line_stores.u_dbk_store.u_order.token[0]`, `func` at SS) |
-| Hold, every mode and corner | met | met; worst +14.8 ps (`axi_bid[3]` to `u_mem_side.u_axi_master.response_id[3]`, `func` at FF) |
+| Setup, `func`, `shift`, `capture` at SS, TT, FF | met | met in 57 of 57 items; worst +22.6 ps (`dbk_wr_valid` to `u_line_stores.u_dbk_store.u_order.token[3]`, `func` at SS) |
+| Hold, every mode and corner | met | met; worst +11.9 ps (`rec_mb_x[1]` to `u_wb_pack.u_beat.out_data[161]`, `func` at FF) |
 | Slew, load, port buffers | Liberty and SDC limits | met, 19 of 19 items |
-| Insertion delay | at most 420 ps | `pclk` 299.5 to 354.9 ps, `mclk` 266.9 to 306.2 ps at SS; at most 240.8 and 203.4 ps at FF |
-| Skew within `pclk` and `mclk` | at most 80 ps | `pclk` 55.4 ps, `mclk` 39.3 ps at SS; 45.6 and 21.3 ps at FF |
-| `scan_en` at the SE pins | the plan's windows | met; binding window `pclk` fall, 1,423.7 of 1,978 ps |
+| Insertion delay | at most 420 ps | `pclk` 317.3 to 377.2 ps, `mclk` 263.1 to 304.0 ps at SS; at most 259.1 and 198.1 ps at FF |
+| Skew within `pclk` and `mclk` | at most 80 ps | `pclk` 60.0 ps, `mclk` 40.9 ps at SS; 45.7 and 22.9 ps at FF |
+| `scan_en` at the SE pins | the plan's windows | met; binding window `pclk` fall, 1,685.2 of 1,978 ps |
 | Outline, keep-out, pin edges | 72,600 um2, the plan's edges | die 340.74 x 213.03 um, 77 of 77 in the floorplan check |
 | Static IR drop | at most 3% per rail | VDD 2.00%, VSS 2.13% |
-| DRC, LVS, equivalence, RTL | pass | DRC 3 of 3, LVS 7 of 7, equivalence 6 of 6, RTL 7 of 7 with no waiver (7 of 78,351 points by random cycles) |
-| SLVT share | at most 35% | 3.70% (4,762 of 128,786 cells) |
-| Scan chains | at most 1,400 flops, one domain each | 24 chains, 1,110 flops the longest, 220 of 220 items |
+| DRC, LVS, equivalence, RTL | pass | DRC 3 of 3, LVS 7 of 7, equivalence 6 of 6, RTL 7 of 7 with no waiver (7 of 78,558 points by random cycles) |
+| SLVT share | at most 35% | 3.98% (5,122 of 128,759 cells) |
+| Scan chains | at most 1,400 flops, one domain each | 24 chains, 1,114 flops the longest, 220 of 220 items |
 | Scan shift, OCC and four-state reset simulations | pass | all 24 chains flush; OCC on the RTL, the netlist and with SDF at SS and FF; reset check on the patched RTL |
 | Bench and gate-level runs | all pass | 18 of 18 items; gate-level 24 of 24 |
 | Coverage | 90% of lines and branches | 99.7% and 99.8% |
-| Mutants | 85% of all, 70% of control | 96.7% (29 of 30) and 80% (16 of 20); 5 survivors. One, in the mend, is caught by the bench of 072c0be, whose mutants check gave 96.7% and 85% (17 of 20) with the 4 survivors listed under Open |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30) and 85% (17 of 20); 5 survivors, listed under Open |
 | Cycles a macroblock, `hit_cycles` | at most 240 on cache hits, at most 8; the sign-off limits hold the workload's `mb_cycles` to 240 | `mb_cycles` 225 in the workload (pan of 14 new lines a macroblock, reads answered after 8 to 16 `mclk` cycles), `hit_cycles` 8 |
 | Row opens, workload and grouping case | at most 37.5% and 18.75% | 22% and 14% |
 | Line-block changes in one bank group, writes and fills | the map's rule for each pair, in every run | met; workload shares 1% (2 of 384) and 3% (39 of 1,148), within the goals of 1% and 33% |
-| Power, workload at TT | recorded | 118.8 mW |
+| Power, workload at TT | recorded | 119.0 mW |
 | Constraint audits | pass | `sdc` 35 of 35, `exceptions` 3 of 3, `constrained` 26 of 26, `clocks` 27 of 27 |
 
 ## Closed
@@ -133,6 +145,10 @@ from 3.01% to 3.70%, each within its limit.
   ([runs/r9_repair.rst](runs/r9_repair.rst)). The release run at 88ff0b1 gave SIGNOFF PASS with 29 checks passed,
   and `make eco2` and `make r8` at that commit still rebuilt R7, E1, E2
   and R8 byte for byte.
+- Release 1.5: the stale flag of requests that wait through changes of
+  their slot, with `generation_wrap_wait`, which fails on the RTL of 1.4
+  at 16 and 32 commits and passes on 1.5, laid out as R10
+  ([runs/r10_stale_flag.rst](runs/r10_stale_flag.rst)). The release run at c561a16 gave SIGNOFF PASS with 29 checks passed, and `make eco2`, `make r8` and `make r9` at that commit still rebuilt R7, E1, E2, R8 and R9 byte for byte.
 - Release 1.2: the bank map of the block's own burst order, the `ID`
   version and the response fix as a functional ECO on E1 (`make eco2`),
   with nine cells added and every other cell in its place
@@ -156,7 +172,8 @@ from 3.01% to 3.70%, each within its limit.
   matches its routed layout. `make handoff-r9` passes: R9's abstract
   matches its routed layout, and its timing models agree with flat timing
   within 1.3 ps in each of the 64 port group comparisons (at single ports
-  the models read up to 20.6 ps less slack).
+  the models read up to 20.6 ps less slack). R10's abstract matches its
+  routed layout; its timing models are listed under Open.
 
 ## Open
 
@@ -168,8 +185,18 @@ from 3.01% to 3.70%, each within its limit.
   cell with the port's net on two pins, and sta does not. The same effect
   gave the port differences of up to 19.6 ps on R7
   ([runs/r8_repair.rst](runs/r8_repair.rst)).
-- The seed regression of 1.4 (`make regress TREE=build/r9/src/design.json`)
-  passes 238 of 240 simulations, as that of 1.3 did: at seeds 4 and
+- The timing models of R10 (release 1.5) fail the same check in 2 of 64
+  port groups (`make handoff-r10`): AXI input hold at FF in `func` and
+  `capture`, where the models read 3.95 and 5.24 ps less slack than flat
+  timing. At 258 `axi_rdata` ports the models read up to 10.0 ps less hold
+  slack, by the same effect (the input buffer of `axi_rdata[107]` drives
+  pins A2 and C1 of one OA222 cell). R9's models showed the same port
+  differences, but there `axi_bid[3]`, equal in both, set the group's
+  worst. No group reads more than 0.3 ps more slack in the models than in
+  flat timing, and no single port more than 3.5 ps (`ref_req_ready`)
+  ([runs/r10_stale_flag.rst](runs/r10_stale_flag.rst)).
+- The seed regression of 1.5 (`make regress TREE=build/r10/src/design.json`)
+  passes 238 of 240 simulations, as those of 1.3 and 1.4 did: at seeds 4 and
   18 the `reset_edge` stimulus (in the `reset_apb` run) never resets `mclk`
   while `axi_awvalid` offers a transfer, and the run fails its own stimulus
   check. Sign-off's seed passes.
@@ -179,21 +206,31 @@ from 3.01% to 3.70%, each within its limit.
   of any slot until it is looked up, which no run measures; the owner-test
   part of the invalidation fix and a case without a flush are not shown
   failing on 1.2; `apb_regs` can drop a real AXI error inside its settle
-  window after an `mclk` reset; the slot generation is 4 bits and aliases
-  after 16 updates of one slot while a request waits.
+  window after an `mclk` reset.
 - Weaknesses of the 1.4 tests: they try 16 to 240 tiles in steps of 16,
   never 241 to 255 or more than 255; RA waits only behind a full request
   table, never behind a busy miss entry; no run combines a long wait with
   a slot write, so the floor of the slot write's count in `write_order` is
   not exercised; a fill already due that waits for room in the scheduler
   window keeps its count unchanged, which no run shows staying in range.
-- Mutant survivors (4 of those drawn at 072c0be, `signoff run
-  signoff/dpb_r9.toml --only lock,design,bench,coverage,mutants`): the
-  scheduler's `issued[1]` and `stage_keep`, the request table's clearing
-  of a waiting bit, and `alloc_valid` in the load of `row_base1`. The same
-  sites survived on R7, E1, E2 and R8. The release run at 88ff0b1 left a
-  fifth, the count floor of miss entry 1 (`dpb_pkg.sv:77`), which the bench
-  of 072c0be catches in `fill_behind_window` ([runs/r9_repair.rst](runs/r9_repair.rst)).
+- Weaknesses of the 1.5 test: `generation_wrap_wait` tries one request
+  shape, update counts near 16 and 32 and at most two new pictures a trial
+  (none in place of every commit), with no reset, flush or
+  `ref_rsp_ready` toggling during the commits; the plane contents are the
+  same at every seed; it relies on the full request table to keep R0
+  waiting for its lookup and does not observe it; only row 0 is named by
+  planes, the other rows are checked by the model alone. Two requests
+  whose slot changed while they waited no longer share a fill, which no
+  run measures.
+- Mutant survivors (5 of the 30 drawn in the record run of R10): the
+  scheduler's `issued[1]` and `stage_keep`, two of the request table's
+  clearing of a waiting bit, which survived on earlier layouts as well, and
+  the increment of the slot generation in `tag_array` (`+ 1` made `+ 0`).
+  The stale flag now decides everything that the generation decided, so
+  with the generation held constant every tag compare and stale mark gives
+  the same result (argued in [runs/r10_stale_flag.rst](runs/r10_stale_flag.rst),
+  not proved by a tool), and no bench run can tell the two apart. The
+  generation stays in the tag as the plan gives it.
 - The intra and deblock responses still pause while an `mclk` reset
   restarts the block, although they need no fill. No bench run measures
   them across a restart.
@@ -218,15 +255,16 @@ from 3.01% to 3.70%, each within its limit.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants of 1.4's patched copy, and of lock, design and bench of 1.2's, beside synthesis, placement, equivalence, the early sign-off and the floorplan check of R9; then synthesis and placement of 1.0's RTL |
+| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants of 1.5's patched copy, and of lock, design and bench of 1.2's, beside synthesis, placement, equivalence, the early sign-off and the floorplan check of R10; then synthesis and placement of 1.0's RTL |
+| `make r10` | release 1.5: the patched copy of the sources in `build/r10/src` (`make r10-src`) and the flow of R7 on it to R10 in `build/r10` (`make r10-place`, `r10-route`, `r10-check`, `r10-equiv` for placement, routing, its floorplan check and its equivalence) |
 | `make r9` | release 1.4: the patched copy of the sources in `build/r9/src` (`make r9-src`) and the flow of R7 on it to R9 in `build/r9`, with the routing repair before the ECO rounds (`make r9-place`, `r9-check`, `r9-equiv` for placement, its floorplan check and its equivalence) |
 | `make r8` | release 1.3: the patched copy of the sources in `build/r8/src` (`make r8-src`) and the flow of R7 on it to R8 in `build/r8` (`make r8-place`, `r8-check`, `r8-equiv` for placement, its floorplan check and its equivalence) |
 | `make gds` | the flow of 1.0 to R7 (`make synth`, `floorplan`, `place`, `cts`, `route`, `eco` for single stages) |
 | `make eco1`, `make eco2` | the ECO of 1.1 on R7 in `build/eco1`, and of 1.2 on E1 in `build/eco2` |
 | `make eco2-report`, `make eco2-equiv` | the ECO report of 1.2 (cells, nets, slack before and after), and the equivalence of E2's netlist with the patched RTL |
-| `make signoff-r9`, `make signoff-r8`, `make signoff`, `make signoff-eco1`, `make signoff-eco2` | the full sign-off of a release with the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
-| `make handoff-r9`, `make handoff-r8`, `make handoff`, `make handoff-eco1`, `make handoff-eco2` | the hand-off views of a release and their checks |
-| `make regress` | every bench run on seeds 1 to 20 (`SEEDS=`), on the tree of 1.2 or another (`TREE=`, for example `build/r9/src/design.json`) |
+| `make signoff-r10`, `make signoff-r9`, `make signoff-r8`, `make signoff`, `make signoff-eco1`, `make signoff-eco2` | the full sign-off of a release with the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make handoff-r10`, `make handoff-r9`, `make handoff-r8`, `make handoff`, `make handoff-eco1`, `make handoff-eco2` | the hand-off views of a release and their checks |
+| `make regress` | every bench run on seeds 1 to 20 (`SEEDS=`), on the tree of 1.2 or another (`TREE=`, for example `build/r10/src/design.json`) |
 
 Make `build/` a link to a folder of your own (for example under
 `/var/cache`) before the first run. Run one full sign-off at a time.
